@@ -26,7 +26,10 @@ module cap_ring
   // room up to 63, so each entry is limited before the read multiplexers.
   localparam int HALVES = 2;
 
-  logic signed [10:0] entry [CAP_RING_ENTRIES];
+  // A packed array, so that synthesis keeps one named register per entry
+  // bit rather than folding the ring into a memory of wide words. Each
+  // entry is a signed count; limited() reads it as signed.
+  logic [CAP_RING_ENTRIES-1:0][10:0] entry;
   logic [ROWS-1:0][HALVES-1:0][4:0] half_index;
   logic [ROWS-1:0][HALVES-1:0] half_used;
   logic [ROWS-1:0][SYMBOLS_PER_WORD-1:0] upper_half;

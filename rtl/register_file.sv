@@ -162,7 +162,7 @@ module register_file
         clk_side = 1'b1;
       end
       ADDRESS_BIST_STATUS: begin
-        read_value[11:0] = bist_status_mask;
+        read_value[11:0] = bist_status_done ? bist_status_mask : '0;
         read_value[16] = bist_status_done;
         read_value[17] = bist_status_fail;
         clk_side = 1'b1;
@@ -306,10 +306,21 @@ module register_file
     if (!rst_n || !bist_done_synchronized) begin
       bist_status_done <= 1'b0;
       bist_status_fail <= 1'b0;
-      bist_status_mask <= '0;
     end else if (!bist_status_done) begin
       bist_status_done <= 1'b1;
       bist_status_fail <= bist_fail;
+    end
+  end
+
+  // The mask is taken in the cycle in which the synchronized done is first
+  // seen, as the done and fail bits are, and held: the synchronizer's output
+  // is then the enable of this crossing, with no register between. The
+  // controller holds its mask from done on. The read multiplexer shows the
+  // mask only while the status is done, so a read returns zero otherwise.
+  always_ff @(posedge reg_clk) begin
+    if (!rst_n) begin
+      bist_status_mask <= '0;
+    end else if (bist_done_synchronized && !bist_status_done) begin
       bist_status_mask <= bist_fail_mask;
     end
   end
