@@ -14,6 +14,15 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 # the bist muxes stay on the data path
 set_case_analysis 0 [get_ports bist_en]
+# The tester holds the functional clocks low while it shifts: the leaf muxes
+# pass the shift clocks, and the macros, whose clock pins hang on the
+# functional tree ahead of the muxes, stay idle.
+set_case_analysis 0 [get_ports {clk reg_clk}]
+# So the macros take no edge, and their read data stand still through the
+# shift: those outputs are held here. Their fan-out cones end only at D pins
+# of scan flops, which take SI in this mode, and at the idle macros' write
+# data.
+set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *] -filter "direction == output"]
 
 # Every scan flop takes SI while scan_en is high, and the kit's scan flop
 # checks D against CLK without a condition, so the D checks are switched off
@@ -133,7 +142,7 @@ proc shift_group_of_clock_pins {clock_pins name} {
 
 # the remaining inputs are held by the tester during shift
 set outside [at_mean_arrival scan_clk0]
-set other_inputs [get_ports {in_* reg_req reg_we reg_addr* reg_wdata* clk reg_clk test_mode scan_en bist_en}]
+set other_inputs [get_ports {in_* reg_req reg_we reg_addr* reg_wdata* test_mode scan_en bist_en}]
 set_input_delay {*}$outside -max 1600 $other_inputs
 set_input_delay {*}$outside -min 0 $other_inputs
 

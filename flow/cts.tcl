@@ -225,7 +225,13 @@ foreach group {0 1 2 3} {
       set scan_in [new_net "scan_in\[$chain\]"]
       [$block findBTerm "scan_in\[$chain\]"] connect $scan_in
     }
-    set previous $scan_in
+    # Each scan input meets a buffer of its own at the port, as the other
+    # inputs do since placement, and the buffer drives the chain's first SI.
+    lassign [port_location "scan_in\[$chain\]"] port_x port_y
+    set buffer [new_instance BUFx2_ASAP7_75t_L scan_in_buffer_$chain $port_x 2.0]
+    [$buffer findITerm A] connect $scan_in
+    set previous [new_net scan_in_buffered_$chain]
+    [$buffer findITerm Y] connect $previous
     set position 0
     foreach flop $members {
       foreach pin {SE SI} {
@@ -249,7 +255,8 @@ close $chain_csv
 
 # scan outputs
 # Each chain's tail reaches its port through an AND with scan_en, which holds
-# the port low outside shift. The tie cells that drove the ports go.
+# the port low outside shift, and a port buffer. The tie cells that drove the
+# ports go.
 set old_port_nets {}
 dict for {chain tail} $chain_tails {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -261,10 +268,14 @@ dict for {chain tail} $chain_tails {
   set port_net [new_net scan_out_port_$chain]
   $bterm connect $port_net
   lassign [port_location "scan_out\[$chain\]"] port_x port_y
-  set gate [new_instance AND2x2_ASAP7_75t_L scan_out_gate_$chain $port_x 2.0]
+  set gate [new_instance AND2x2_ASAP7_75t_L scan_out_gate_$chain $port_x 3.0]
   [$gate findITerm A] connect $tail
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $port_net
+  set gated [new_net scan_out_gated_$chain]
+  [$gate findITerm Y] connect $gated
+  set buffer [new_instance BUFx2_ASAP7_75t_L scan_out_buffer_$chain $port_x 2.0]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
 }
 set dead [dict values $old_port_nets]
 while {[llength $dead]} {

@@ -19,8 +19,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 set die_to_core [lindex [[[ord::get_db_block] getCoreArea] ll] 0]
 set upper_offset [expr {4.0 - double($die_to_core) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 7.456 -pitch 16 -offset $upper_offset -starts_with GROUND -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.4 -pitch 16 -offset $upper_offset -starts_with GROUND -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch 16 -offset $upper_offset -starts_with GROUND -extend_to_boundary
+# M8 and M9 carry no signals, so their straps take the widest shape that the
+# technology LEF allows (MAXWIDTH 2.0 um); at 1.6 um the static drop was over
+# its limit near the die edges, furthest from the bumps.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 6.0 -pitch 16 -offset $upper_offset -starts_with GROUND -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 6.0 -pitch 16 -offset $upper_offset -starts_with GROUND -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

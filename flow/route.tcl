@@ -20,8 +20,10 @@ report_worst_slack -min
 report_tns
 
 # repair against the routed estimate
-repair_design
-repair_timing -setup -repair_tns 100
+# Margins for what detailed routing takes back: setup lost 12 ps and slew
+# rose by up to 11 ps from this estimate to the extracted layout (run_dd7008b).
+repair_design -slew_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 15
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
