@@ -31,7 +31,7 @@ define stage_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn scan place cts hold route final ci-flow power-sources clean FORCE
+.PHONY: synth floorplan pdn scan place cts hold route eco final ci-flow power-sources clean FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -42,6 +42,7 @@ place: $(BUILD_DIR)/5_place.odb
 cts: $(BUILD_DIR)/6_cts.odb
 hold: $(BUILD_DIR)/6_hold.odb
 route: $(BUILD_DIR)/7_route.odb
+eco: $(BUILD_DIR)/8_eco.odb
 final: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/synth.key: FORCE
@@ -101,9 +102,21 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.key
 	$(OPENROAD) flow/route.tcl > $(LOGS)/7_route.log 2>&1 || { tail -40 $(LOGS)/7_route.log; exit 1; }
 	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/7_2_route.log 2>&1 || { tail -40 $(LOGS)/7_2_route.log; exit 1; }
 
+# Timing ECO on the routed database: one session a mode, then detailed
+# routing of what they changed.
+$(BUILD_DIR)/eco.key: $(BUILD_DIR)/7_route.odb FORCE
+	$(call stage_key,$< flow/setup.tcl flow/edit.tcl flow/eco.tcl flow/eco_route.tcl $(ALL_CONSTRAINTS),$(DONT_USE_CELLS))
+
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/eco.key
+	MODE=func FROM_STAGE=7_route TO_STAGE=8_1_eco_func $(OPENROAD) flow/eco.tcl > $(LOGS)/8_1_eco_func.log 2>&1 || { tail -40 $(LOGS)/8_1_eco_func.log; exit 1; }
+	MODE=capture FROM_STAGE=8_1_eco_func TO_STAGE=8_2_eco_capture $(OPENROAD) flow/eco.tcl > $(LOGS)/8_2_eco_capture.log 2>&1 || { tail -40 $(LOGS)/8_2_eco_capture.log; exit 1; }
+	MODE=shift FROM_STAGE=8_2_eco_capture TO_STAGE=8_3_eco_shift $(OPENROAD) flow/eco.tcl > $(LOGS)/8_3_eco_shift.log 2>&1 || { tail -40 $(LOGS)/8_3_eco_shift.log; exit 1; }
+	MODE=bist FROM_STAGE=8_3_eco_shift TO_STAGE=8_4_eco_bist $(OPENROAD) flow/eco.tcl > $(LOGS)/8_4_eco_bist.log 2>&1 || { tail -40 $(LOGS)/8_4_eco_bist.log; exit 1; }
+	FROM_STAGE=8_4_eco_bist TO_STAGE=8_eco $(OPENROAD) flow/eco_route.tcl > $(LOGS)/8_5_eco_route.log 2>&1 || { tail -40 $(LOGS)/8_5_eco_route.log; exit 1; }
+
 # The GDS is streamed by the flow scripts' own merge, from the final DEF. The
 # register file abstracts have no layout.
-$(BUILD_DIR)/final.key: $(BUILD_DIR)/7_route.odb FORCE
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/8_eco.odb FORCE
 	$(call stage_key,$< flow/setup.tcl flow/final.tcl)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.key

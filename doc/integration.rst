@@ -64,7 +64,8 @@ low. Otherwise a skew between the two pins at the tester can make a crossing
 register capture the new value instead of the old one, which timing analysis
 of a single capture clock cannot show.
 
-The tester holds every clock low while ``scan_en`` changes. The four shift
+The tester holds every clock low while ``scan_en`` changes, and holds ``clk``
+and ``reg_clk`` low throughout shift. The four shift
 clocks ``scan_clk0`` to ``scan_clk3`` have rising edges 1 ns apart in a 4 ns
 period, and each shift group's chains are clocked by one of them. In shift,
 ``scan_in[c]`` and ``scan_out[c]`` are timed against the clock of chain *c*'s

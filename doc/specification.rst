@@ -565,7 +565,9 @@ corners lie on a 12 um grid, so it does not depend on how the tiles are
 aligned. There are 16 scan chains, four in each group (chain *c* in group
 *c* / 4), stitched cluster by cluster in a serpentine of 24 um columns, and
 no chain crosses groups or ends on a synchronizer's first stage. Each chain's
-last flop reaches ``scan_out[c]`` through an AND with ``scan_en``. Reset synchronizer flops are not scanned. They share their cluster's
+last flop reaches ``scan_out[c]`` through an AND with ``scan_en`` and a port
+buffer, and each ``scan_in[c]`` reaches its chain's first flop through a port
+buffer. Reset synchronizer flops are not scanned. They share their cluster's
 multiplexer, so they are clocked in shift, where ``test_mode`` bypasses
 them. The four shift trees run from the south
 pins to the multiplexers.
@@ -573,4 +575,7 @@ pins to the multiplexers.
 In shift, ``scan_en`` holds every scan flop on its scan input, so the D
 checks of the scan flops are switched off in the shift constraints, and each
 output other than ``scan_out`` is strobed at the shift clock of the group
-whose register drives it.
+whose register drives it. ``clk`` and ``reg_clk`` are held low in shift, so
+the macros and the clock gates above the multiplexers are idle, and the
+macros' outputs are held as constants; their fan-out ends only at scan
+flops' D pins and at the macros' write data.

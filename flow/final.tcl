@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_stage 7_route
+read_stage 8_eco
 
 set report_dir $build_dir/reports
 file mkdir $report_dir

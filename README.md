@@ -71,7 +71,12 @@ and every power and IR figure is an estimate.
 
 The RTL is frozen at commit e190635. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
-commit.
+commit. Changes since freeze:
+
+| Commit | Change | Reason |
+| --- | --- | --- |
+| a0231e2 | cap ring entries held in a packed array | signoff `rtl`, run_dd7008b: 214 of 9,409 registers differed, all behind `u_injector.u_cap_ring.entry`, which synthesis had folded into a memory of two wide words and named apart from the RTL |
+| a0231e2 | BIST fail mask taken with the synchronized done as its enable | signoff `crossings`, run_dd7008b: `bist_status_mask` took `u_bist.fail_mask` with no enable that follows from a listed synchronizer |
 
 ## Layout of the repository
 
@@ -82,7 +87,7 @@ commit.
 | `model/` | reference model in Python, its tests, and the generator of the bench vectors |
 | `tb/` | self-checking testbench and its generated vectors (`tb/vectors`, made by `model/gen_vectors.py`) |
 | `constraints/` | SDC for the modes func, shift, capture and bist |
-| `flow/` | synthesis settings and the floorplan, power grid, scan swap, placement, clock tree and scan, hold, routing and final stages |
+| `flow/` | synthesis settings and the floorplan, power grid, scan swap, placement, clock tree and scan, hold, routing, timing ECO and final stages |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `scripts/` | build-time macro power view, layout pictures, and the layout reports (`scripts/reports/`) |
 | `sim/` | netlist simulations: scan flush, four-state reset, BIST |
@@ -103,7 +108,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make bench` | `signoff --only lock,design,bench` |
 | `make vectors` | regenerates `tb/vectors` from the model |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and repair |
-| `make final` | clock trees, muxes and chains, setup repair, hold in each mode, routing, fill, DEF, netlist, LEF and GDS |
+| `make final` | clock trees, muxes and chains, setup repair, hold in each mode, routing, fill, the timing ECO on the routed database (one session a mode on extracted parasitics, then routing again), DEF, netlist, LEF and GDS |
 | `make reports` | the project's layout reports on `build/albiorix_ifec/final.odb` |
 | `make scan-flush four-state-reset bist-netlist` | the netlist simulations on `build/albiorix_ifec/final.v` |
 | `make signoff` | everything above, the whole `signoff` run, then the reports and simulations; a miss fails unless `signoff/pending` lists it |
