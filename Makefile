@@ -45,8 +45,11 @@ route: $(BUILD_DIR)/7_route.odb
 eco: $(BUILD_DIR)/8_eco.odb
 final: $(BUILD_DIR)/final.gds
 
+# Synthesis reads the top and the file list of design.json, not its bench.
+SYNTH_SOURCES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["top"], *d["files"], *d.get("inc", []))' $(DESIGN_JSON))
+
 $(BUILD_DIR)/synth.key: FORCE
-	$(call stage_key,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk $(CONSTRAINTS),$(DONT_USE_CELLS))
+	$(call stage_key,$(RTL_FILES) flow/config.mk $(CONSTRAINTS),$(DONT_USE_CELLS) $(SYNTH_SOURCES))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.key
 	rm -rf $(BUILD_DIR)/orfs

@@ -77,6 +77,7 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=bist",
+      "+test=bist_status +stuck_macro=5",
       "+test=markers",
       "+test=seed_zero",
       "+test=decoder"

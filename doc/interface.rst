@@ -301,7 +301,7 @@ Registers
      - BIST_STATUS
      - read
      - clk
-     - [11:0] failing macros, bit 3 x row + column, [16] done, [17] fail
+     - [11:0] failing macros, bit 3 x row + column, [16] done, [17] fail; all zero while done is low
      - 0
 
 Fields not listed read as zero. The settings registers (0x01 to 0x05) are

@@ -46,6 +46,7 @@ FLAG_ABORTABLE = 1
 FLAG_HOLD = 2
 FLAG_EXACT = 4
 FLAG_RANGE_SNAPSHOT = 8
+FLAG_DONE_OR_ZERO = 16
 
 TOP_BITS = sum(1 << (3 * i + 2) for i in range(256))
 MESSAGE_MASK = (1 << 120) - 1

@@ -2,9 +2,9 @@ import random
 
 import decoder_words as decoder_search
 import ifec_model as model
-from gen_vectors import (APPLY, BIST_STATUS, FLAG_ABORTABLE, FLAG_HOLD, ID_VALUE, INJECT_BURST,
-                         INJECT_CAP, INJECT_CONTROL, INNER_CONTROL, PERIOD_PS, REG_PERIOD_PS,
-                         REG_PHASE_PS, REGISTER_DEFAULT, SEED, START_RESET_PS, STATUS, Scenario,
+from gen_vectors import (APPLY, BIST_STATUS, FLAG_ABORTABLE, FLAG_DONE_OR_ZERO, FLAG_HOLD, ID_VALUE,
+                         INJECT_BURST, INJECT_CAP, INJECT_CONTROL, INNER_CONTROL, PERIOD_PS,
+                         REG_PERIOD_PS, REG_PHASE_PS, REGISTER_DEFAULT, SEED, START_RESET_PS, STATUS, Scenario,
                          drive_time, edges_upto, first_slot_after, pack_reliabilities, reg_edge_time,
                          slot_time)
 
@@ -389,6 +389,33 @@ def bist():
     return sc
 
 
+# the run passes +stuck_macro with this index (3 x row + column) to the macro models
+STUCK_MACRO = 5
+
+
+def bist_status():
+    sc = Scenario("bist_status", 1212)
+    edge = startup(sc, {})
+    status = 1 << 17 | 1 << 16 | 1 << STUCK_MACRO
+    start = edge + 450
+
+    # Reads follow each other as fast as the port acknowledges them, and each BIST run moves
+    # the fall of bist_en by about one reg_clk cycle, so that over the runs some read meets
+    # done still high after the fall.
+    for step in range(6):
+        sc.set_bist(start, 1)
+        sc.read(start + 1450, BIST_STATUS, status, note="done with a stuck bit")
+        first = start + 1520
+        for _ in range(8):
+            sc.read(first, BIST_STATUS, status, flags=FLAG_DONE_OR_ZERO, note="status around the fall")
+        fall = first + 60 + 11 * step
+        sc.set_bist(fall, 0)
+        sc.read(fall + 250, BIST_STATUS, 0, note="status after done clears")
+        start = fall + 320
+    sc.end = start + 100
+    return sc
+
+
 def markers():
     sc = Scenario("markers", 909)
     values = {INJECT_CONTROL: control(2), INJECT_BURST: burst(10, 12), SEED: sc.rng.getrandbits(32)}
@@ -604,6 +631,7 @@ RUNS = [
     ("reset_reg", reset_reg),
     ("reset_both", reset_both),
     ("bist", bist),
+    ("bist_status", bist_status),
     ("markers", markers),
     ("seed_zero", seed_zero),
     ("decoder", decoder),

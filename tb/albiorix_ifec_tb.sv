@@ -6,6 +6,7 @@ module albiorix_ifec_tb;
   localparam int HOLD = 2;
   localparam int EXACT = 4;
   localparam int RANGE_SNAPSHOT = 8;
+  localparam int DONE_OR_ZERO = 16;
   localparam int DRIVE_PS = 188;
   localparam int FIRST_CHECKED_EDGE = 8;
   localparam int BIST_DONE_LIMIT = 1400;
@@ -134,6 +135,10 @@ module albiorix_ifec_tb;
   longint bist_start = -1;
   bit bist_done_seen = 0;
   bit bist_late_reported = 0;
+  int stuck_macro = -1;
+  bit access_after_bist = 0;
+  int status_reads = 0;
+  int status_reads_after_fall = 0;
 
   // the small bias keeps real delays from truncating to the picosecond below
   task automatic wait_until(longint time_ps);
@@ -172,6 +177,13 @@ module albiorix_ifec_tb;
     if (expected_next < expected_edge.size()) begin
       mismatch($sformatf("%0d expected output beats not reached, next at edge %0d",
                          expected_edge.size() - expected_next, expected_edge[expected_next]));
+    end
+    if (status_reads > 0) begin
+      $display("%0d of %0d BIST_STATUS reads near the fall of bist_en were issued after it and showed done",
+               status_reads_after_fall, status_reads);
+      if (status_reads_after_fall == 0) begin
+        mismatch("no BIST_STATUS read issued after bist_en fell showed done");
+      end
     end
     if (latency_count > 0) begin
       $display("FIGURE latency_cycles %0d", latency_max);
@@ -376,8 +388,11 @@ module albiorix_ifec_tb;
     if (bist_start < 0) begin
       bist_start = edge_number;
     end
-    if (bist_fail !== 1'b0) begin
+    if (stuck_macro < 0 && bist_fail !== 1'b0) begin
       mismatch($sformatf("bist_fail %b with fault-free macros", bist_fail));
+    end
+    if (stuck_macro >= 0 && bist_done === 1'b1 && bist_fail !== 1'b1) begin
+      mismatch($sformatf("bist_fail %b with bist_done and a stuck bit in macro %0d", bist_fail, stuck_macro));
     end
     if (bist_done === 1'b1) begin
       if (!bist_done_seen) begin
@@ -437,6 +452,7 @@ module albiorix_ifec_tb;
       period_ns = 0.941;
     end
     period_ps = longint'(period_ns * 1000.0);
+    void'($value$plusargs("stuck_macro=%d", stuck_macro));
     load_files();
     loaded = 1;
 
@@ -501,7 +517,17 @@ module albiorix_ifec_tb;
     if ((access_flags[access_next] & RANGE_SNAPSHOT) != 0) begin
       snapshot_ack_edge = clk_edge;
     end
-    if (kind == 1 && (reg_rdata & access_mask[access_next]) !== (access_data[access_next] & access_mask[access_next])) begin
+    // around the fall of bist_en the status may read as it was in BIST or as zero, never a mix
+    if (kind == 1 && (access_flags[access_next] & DONE_OR_ZERO) != 0) begin
+      if (reg_rdata !== access_data[access_next] && reg_rdata !== '0) begin
+        mismatch($sformatf("read of %h expected %h or zero observed %h", access_address[access_next],
+                           access_data[access_next], reg_rdata));
+      end
+      status_reads++;
+      if (access_after_bist && reg_rdata[16] === 1'b1) begin
+        status_reads_after_fall++;
+      end
+    end else if (kind == 1 && (reg_rdata & access_mask[access_next]) !== (access_data[access_next] & access_mask[access_next])) begin
       mismatch($sformatf("read of %h expected %h (mask %h) observed %h", access_address[access_next],
                          access_data[access_next], access_mask[access_next], reg_rdata));
     end
@@ -534,6 +560,7 @@ module albiorix_ifec_tb;
     access_state = 1;
     access_cycles = 0;
     access_in_reset = rst_n === 1'b0;
+    access_after_bist = bist_en === 1'b0;
     if ((access_flags[access_next] & RANGE_SNAPSHOT) != 0) begin
       snapshot_issue_edge = clk_edge;
     end

@@ -83,7 +83,7 @@ commit. Changes since freeze:
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | the RTL, one module per file; top `albiorix_ifec` |
-| `models/` | behavioural model of `fakeregfile_128x64` with its LEF pins |
+| `models/` | behavioural model of `fakeregfile_128x64` with its LEF pins, and a stuck-bit hook (`+stuck_macro=N`) for the BIST runs |
 | `model/` | reference model in Python, its tests, and the generator of the bench vectors |
 | `tb/` | self-checking testbench and its generated vectors (`tb/vectors`, made by `model/gen_vectors.py`) |
 | `constraints/` | SDC for the modes func, shift, capture and bist |
@@ -119,7 +119,7 @@ the content of its inputs changes.
 ## Status
 
 Closed: specification, interface and design review; reference model; RTL of
-every unit (frozen); the bench with eleven runs, passing against the model on
+every unit (frozen); the bench with twelve runs, passing against the model on
 RTL and on the final netlist, with coverage and mutants; constraints for the
 four modes; floorplan, power grid, scan swap, placement, clock trees with the
 leaf clock muxes, 16 scan chains in four shift groups, hold repair in every
