@@ -75,7 +75,7 @@ $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/scan.key
 	$(OPENROAD) flow/scan_swap.tcl > $(LOGS)/4_scan.log 2>&1 || { tail -40 $(LOGS)/4_scan.log; exit 1; }
 
 $(BUILD_DIR)/place.key: $(BUILD_DIR)/4_scan.odb FORCE
-	$(call stage_key,$< flow/setup.tcl flow/place.tcl $(CONSTRAINTS),$(DONT_USE_CELLS) $(PLACE_TIMING_DRIVEN))
+	$(call stage_key,$< flow/setup.tcl flow/edit.tcl flow/place.tcl $(CONSTRAINTS),$(DONT_USE_CELLS) $(PLACE_TIMING_DRIVEN))
 
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/place.key
 	$(OPENROAD) flow/place.tcl > $(LOGS)/5_place.log 2>&1 || { tail -40 $(LOGS)/5_place.log; exit 1; }

@@ -18,6 +18,34 @@ foreach port {test_mode scan_en bist_en} {
   }
 }
 
+# buffer_ports leaves an output alone when its net also feeds logic inside
+# (bist_done and bist_fail, which the register file reads)
+source flow/edit.tcl
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set inside 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inside
+    }
+  }
+  if {!$inside} {
+    continue
+  }
+  set name [$bterm getName]
+  lassign [port_location $name] port_x port_y
+  set buffer [new_instance BUFx2_ASAP7_75t_L ${name}_buffer $port_x $port_y]
+  $bterm disconnect
+  set port_net [new_net ${name}_port]
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  puts "place: $name takes a port buffer"
+}
+
 # Timing- and routability-driven placement takes most of the stage's time,
 # about 14 minutes at 80,000 cells. The CI flow checks legality and
 # constraints only, so it places for wire length alone.
