@@ -148,14 +148,18 @@ bench run or sign-off step that covers it. Bench runs are named as in
        word of the target codeword.
      - ``test=apply``.
 
-Results of the first layout pass
---------------------------------
+Results of the layout passes
+----------------------------
 
-Run ``run_dd7008b`` (``runs/run_dd7008b.rst``) gives the first figures for
-the findings whose check needs a routed design. For R7, func hold reads
--17.3 ps at SS and -1.6 ps at FF and capture hold and removal -18.5 ps at SS
-and -10.7 ps at FF, on a handful of scan and reset paths that no hold session
-repaired after routing, while ``clk`` reaches its flops with 48 ps of skew at
-SS. For R8, hold buffers take 4.01% of the cell area (5,910 buffers). For
-R12, static IR reads 2.48% against 2.4% at the workload power and 1.00% in
-shift. R7 and R12 stay open until those misses are closed.
+Run ``run_dd7008b`` (``runs/run_dd7008b.rst``) gave the first figures for
+the findings whose check needs a routed design. R7 then read -18.5 ps of
+hold and removal at SS on a handful of scan and reset paths, R8 4.01% of
+cell area in hold buffers, and R12 2.48% of static IR against 2.4%.
+
+Run ``run_35c3ce6`` (``runs/run_35c3ce6.rst``) adds a timing ECO on the
+routed database and wider M8 and M9 straps. For R7, hold including removal
+reads at least +4.5 ps in every mode and corner (+10.6 ps at SS in func),
+with ``clk`` reaching its flops with 51 ps of skew at SS. For R8, hold
+buffers take 5.76% of the cell area (8,678 buffers). For R12, static IR
+reads 2.37% on VDD and 2.13% on VSS at the workload power. These three
+figures rest on the macros' typical-only views and are estimates.

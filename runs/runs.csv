@@ -18,3 +18,10 @@ run_dd7008b_setup,2026-12-23,dd7008b,clock tree,0.2,0,-54.7,,,13832,,setup repai
 run_dd7008b_hold,2026-12-23,dd7008b,hold,0.2,0,4.8,,,,,"5,824 hold buffers in func, 6 bist, 8 shift, 34 capture"
 run_dd7008b_grt,2026-12-23,dd7008b,global route,0.02,0,5.05,0,,,,after repair at the routed estimate; 38 more hold buffers
 run_dd7008b,2026-12-23,dd7008b,detailed route,-11.9,-350,-18.5,0,0,14107,80358,signoff run on the routed GDS; hold and removal worst over modes and corners; SIGNOFF FAIL with the misses in signoff/pending
+run_35c3ce6_place,2026-12-23,6e60fdd,placement,2.22,0,,,,13486,,RTL a0231e2; ideal clocks
+run_35c3ce6_cts,2026-12-23,6e60fdd,clock tree,-94.0,-16769,-64.5,,,,,after the trees and chains with scan port buffers; before repair
+run_35c3ce6_hold,2026-12-23,6e60fdd,hold,0.07,0,4.1,,,,,"7,370 hold buffers in func, 4 bist, 21 shift, 37 capture"
+run_35c3ce6_grt,2026-12-23,6e60fdd,global route,10.7,0,5.0,0,,,,"setup repaired with 15 ps of margin from -48.4 ps (1,276 resized); 60 hold buffers"
+run_35c3ce6_route,2026-12-23,6e60fdd,detailed route,8.9,0,-13.1,0,0,,,"extracted in the ECO's first session: func setup +8.9, hold -1.4; capture hold -13.1; shift -1.3"
+run_35c3ce6_eco,2026-12-23,c077f01,timing ECO,14.4,0,8.0,0,0,,,"467 hold buffers (403 func, 42 capture, 22 shift), 1 resized; every wire rerouted from the global routes"
+run_35c3ce6,2026-12-23,35c3ce6,signoff,9.2,0,4.5,0,0,14356,83450,"signoff run on the final GDS; SIGNOFF FAIL: stale pending rows, the BIST mask crossing and two port buffers"

@@ -12,56 +12,54 @@ with ORFS synthesis and the project's own Tcl stages.
 
 ![Routed design](doc/layout.png)
 
-The picture shows run `run_dd7008b` after detailed routing, signal layers M2
+The picture shows run `run_35c3ce6` after the ECO and detailed routing, signal layers M2
 to M7 only: the twelve macros in four rows and three columns on the east
 side (light, few wires over them), the two decoders west of them, and the
 injector, output stage and output pins along the east edge.
 `doc/placement.png` shows the placed cells of an earlier run coloured by
 unit.
 
-**The block is not signed off.** The first full pass (run `run_dd7008b`,
-RTL e190635, flow dd7008b) is routed to GDS and `signoff` has run whole in
-all four modes: `SIGNOFF FAIL`. Apart from rows of `signoff/pending` that the
-run showed to be stale (removed since), every miss is small and listed in
-`signoff/pending` with its figure: setup -11.9 ps in func at SS, hold and
-removal misses of up to 18.5 ps, 20 pins over the slew limit, 21 ports
-without a buffer, static IR 2.48% against 2.4%, one crossing qualifier, a
-register mismatch in the cap ring in the random RTL comparison, and the
-shift-mode constraint audit, which was ended by hand after 20 minutes. No
-ECO has been run yet.
+**The block is not signed off.** The second pass (run `run_35c3ce6`, RTL
+a0231e2, flow c077f01, bench 35c3ce6) adds a timing ECO on the routed
+database, and `signoff` has run whole in all four modes: `SIGNOFF FAIL`,
+with two real misses left, both in `signoff/pending`. Setup, hold, removal,
+slew, static IR, the RTL comparison and the constraint audits of every mode
+now pass. Open: `bist_done` and `bist_fail` reach their ports without a port
+buffer, and the crossing check still finds no qualifier for the BIST fail
+mask after the RTL change meant to give it one.
 
 ## Targets and results
 
-Figures from the sign-off run are from `signoff run` on run_dd7008b (report
+Figures from the sign-off run are from `signoff run` on run_35c3ce6 (report
 figures in `runs/signoff.csv`); the project's own reports ran on the same
 database with `make reports` and the netlist simulations with the targets of
 `mk/sims.mk`.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| throughput | 2 codewords per cycle | 2.0 | signoff bench, run_dd7008b (e190635) |
-| latency, every bit | at most 404 cycles | 398 in every run | signoff bench and gate-level bench, run_dd7008b |
-| bench against the model | every run passes | 11 of 11 on RTL and on the final netlist | signoff bench and gatesim, run_dd7008b |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 17 of 20 (85%) | signoff mutants, run_dd7008b |
-| coverage | 90% lines and branches | 99.8% lines, 99.0% branches | signoff coverage, run_dd7008b |
-| cells | about 48,000 planned | 70,791 synthesized, 80,358 placed and routed (taps, fill and macros aside) | run_dd7008b |
-| main clock, setup | 941 ps at SS with OCV | -11.9 ps in func at SS (68 endpoints, TNS -350 ps); +159 ps at TT, +236 ps at FF; bist +10.8 ps at SS | signoff slack, run_dd7008b |
-| hold, every mode | at least 0 at SS, TT and FF | func -17.3 / -3.9 / -1.6 ps; bist the same; shift +6.3 / +1.2 / -1.6 ps; capture -18.5 / -16.2 / -10.7 ps (SS / TT / FF, removal included) | signoff slack, run_dd7008b |
-| shift and capture setup | 4 ns | +2.106 ns (shift), +1.455 ns (capture) at SS | signoff slack, run_dd7008b |
-| static IR, func | 2.4% at the workload power | 2.48% on VDD and VSS (17.4 mV) | signoff ir, run_dd7008b |
-| static IR, shift | 3% per rail | 0.81% VDD, 1.00% VSS (every scan flop at 0.5 transitions per shift cycle, macros idle) | make report-ir-shift, run_dd7008b |
-| power at the workload | about 53 mW planned | 61.1 mW at TT (macros 20.0 mW) | signoff power, run_dd7008b |
-| routing | no violation | 0 router violations, 512,144 um of wire | signoff routing, run_dd7008b |
-| DRC | no class beyond a stock block's | 0 judged violations (56 of 280 windows sampled; 28,326 markers in 17 stock rules) | signoff drc, run_dd7008b |
-| utilization | 52% at floorplan | 51.8% at floorplan, 59.1% routed (cells, taps and macros over the core) | signoff placement, run_dd7008b |
-| die | about 1.5:1, tall | 131.3 x 194.4 um (core 127.0 x 190.1 um) | run_dd7008b |
-| shift-group share | at most 35% per 48 um tile | 30.0% at most (tile 2,1) | make report-shift-groups, run_dd7008b |
-| SLVT share | at most 28% of cells | 7.95% | make report-slvt, run_dd7008b |
-| hold buffers | under 8% of cell area | 4.01% (5,910 buffers, 430.8 um2) | make report-hold-buffers, run_dd7008b |
-| clock tree | one tree per clock, skew reported | clk insertion 329 ps mean, skew 48.2 ps at SS (func) | make report-clock-skew, run_dd7008b |
-| scan flush | every chain shifts | 16 chains, 9,349 flops, pass; fails on a bypassed flop as it should | make scan-flush, run_dd7008b |
-| four-state reset | no control output unknown | pass; fails with a synchronizer's reset removed | make four-state-reset, run_dd7008b |
-| BIST on the final netlist | passes, finds a bad macro | pass; a stuck bit in macro 7 is found and named | make bist-netlist, run_dd7008b |
+| throughput | 2 codewords per cycle | 2.0 | signoff bench, run_35c3ce6 (a0231e2) |
+| latency, every bit | at most 404 cycles | 398 in every run | signoff bench and gate-level bench, run_35c3ce6 |
+| bench against the model | every run passes | 12 of 12 on RTL and on the final netlist | signoff bench and gatesim, run_35c3ce6 |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 17 of 20 (85%) | signoff mutants, run_35c3ce6 |
+| coverage | 90% lines and branches | 99.8% lines, 99.0% branches | signoff coverage, run_35c3ce6 |
+| cells | about 48,000 planned | 70,863 synthesized, 83,450 placed and routed (taps, fill and macros aside) | run_35c3ce6 |
+| main clock, setup | 941 ps at SS with OCV | +9.2 ps in func at SS, +190 ps at TT, +256 ps at FF; bist +24.5 ps at SS | signoff slack, run_35c3ce6 |
+| hold, every mode | at least 0 at SS, TT and FF | func +10.6 / +11.3 / +4.5 ps; bist the same; capture +11.0 / +8.1 / +4.5 ps; shift +23.1 / +12.6 / +7.7 ps (SS / TT / FF, removal included) | signoff slack, run_35c3ce6 |
+| shift and capture setup | 4 ns | +2.094 ns (shift), +1.415 ns (capture) at SS | signoff slack, run_35c3ce6 |
+| static IR, func | 2.4% at the workload power | 2.37% on VDD (16.6 mV), 2.13% on VSS | signoff ir, run_35c3ce6 |
+| static IR, shift | 3% per rail | 0.67% VDD, 1.00% VSS (every scan flop at 0.5 transitions per shift cycle, macros idle) | make report-ir-shift, run_35c3ce6 |
+| power at the workload | about 53 mW planned | 62.3 mW at TT (macros 20.0 mW) | signoff power, run_35c3ce6 |
+| routing | no violation | 0 router violations, 528,539 um of wire | signoff routing, run_35c3ce6 |
+| DRC | no class beyond a stock block's | 0 judged violations (30,537 markers in stock rules not judged) | signoff drc, run_35c3ce6 |
+| utilization | 52% at floorplan | 60.2% routed (cells, taps and macros over the core) | signoff placement and make report-utilization, run_35c3ce6 |
+| die | about 1.5:1, tall | 131.3 x 194.4 um (core 127.0 x 190.1 um) | run_35c3ce6 |
+| shift-group share | at most 35% per 48 um tile | 29.4% at most (tile 2,3) | make report-shift-groups, run_35c3ce6 |
+| SLVT share | at most 28% of cells | 9.54% | make report-slvt, run_35c3ce6 |
+| hold buffers | under 8% of cell area | 5.76% (8,678 buffers, 632.6 um2) | make report-hold-buffers, run_35c3ce6 |
+| clock tree | one tree per clock, skew reported | clk insertion 330.8 ps mean, skew 54.8 ps at SS (func) | make report-clock-skew, run_35c3ce6 |
+| scan flush | every chain shifts | 16 chains, 9,349 flops, pass; fails on a bypassed flop as it should | make scan-flush, run_35c3ce6 |
+| four-state reset | no control output unknown | pass; fails with a synchronizer's reset removed | make four-state-reset, run_35c3ce6 |
+| BIST on the final netlist | passes, finds a bad macro | pass; a stuck bit in macro 7 is found and named | make bist-netlist, run_35c3ce6 |
 
 The macro timing views are typical-only and the macros' power is the
 specification's 1.5 mW each, so every timing figure that involves a macro pin
@@ -119,15 +117,16 @@ the content of its inputs changes.
 ## Status
 
 Closed: specification, interface and design review; reference model; RTL of
-every unit (frozen); the bench with twelve runs, passing against the model on
-RTL and on the final netlist, with coverage and mutants; constraints for the
-four modes; floorplan, power grid, scan swap, placement, clock trees with the
-leaf clock muxes, 16 scan chains in four shift groups, hold repair in every
-mode, routing with no router violation, GDS; the project's reports and
-netlist simulations, all passing.
+every unit (frozen, with the two changes listed above); the bench with
+twelve runs, passing against the model on RTL and on the final netlist, with
+coverage and mutants; constraints for the four modes, whose audits pass;
+floorplan, power grid, scan swap, placement, clock trees with the leaf clock
+muxes, 16 scan chains in four shift groups with buffered scan ports, hold
+repair in every mode, routing, the timing ECO on the routed database and
+GDS, with setup, hold, removal, slew and static IR met in `run_35c3ce6`; the
+project's reports and netlist simulations.
 
-Open (each in `signoff/pending`): the small setup, hold, removal and slew
-misses after detailed routing, buffers at the scan ports, static IR (2.48%
-against 2.4%), one crossing qualifier, the cap-ring register mismatch in the
-random RTL comparison, and the shift-mode constraint audit. The cell count is
-1.5 times the plan.
+Open (each in `signoff/pending`): port buffers on `bist_done` and
+`bist_fail` (the placement stage now inserts them, after that run, so the
+fix has not yet been through the layout), and the crossing qualifier of the
+BIST fail mask. The cell count is 1.5 times the plan.
