@@ -446,7 +446,10 @@ write 0, ascending read 0 write 1, ascending read 1 write 0, descending read 0
 write 1, descending read 1 write 0, and ascending read 0, with all-zero and
 all-one words. ``bist_done`` rises within 1,400 cycles of ``bist_en`` rising,
 and ``bist_done`` and ``bist_fail`` hold until ``bist_en`` falls. The
-BIST_STATUS register shows the failing macros. No data leaves while
+BIST_STATUS register shows the failing macros. Done, fail and the fail mask
+reach the register file gated by ``bist_en``, so that outside BIST none of
+them is a live crossing into ``reg_clk``; during BIST the register file takes
+fail and mask in the cycle in which its synchronized done first reads high. No data leaves while
 ``bist_en`` is high, and after it falls the delay lines refill before valid
 beats leave again.
 

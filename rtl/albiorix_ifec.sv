@@ -87,6 +87,7 @@ module albiorix_ifec
   logic bist_finished;
   logic bist_failed;
   logic [ROWS*COLUMNS-1:0] bist_fail_mask;
+  logic [ROWS*COLUMNS-1:0] bist_fail_mask_enabled;
   logic [ROWS*COLUMNS-1:0][WORD_BITS-1:0] memory_read_data;
 
   // resets
@@ -262,7 +263,7 @@ module albiorix_ifec
     .phase_locked(phase_locked),
     .bist_done(bist_done),
     .bist_fail(bist_fail),
-    .bist_fail_mask(bist_fail_mask)
+    .bist_fail_mask(bist_fail_mask_enabled)
   );
 
   // memory bist
@@ -284,6 +285,9 @@ module albiorix_ifec
 
   assign bist_done = bist_finished & bist_en;
   assign bist_fail = bist_failed & bist_en;
+  // The mask reaches the register file gated by bist_en, as done and fail
+  // do, so that outside BIST it is a constant and not a live crossing.
+  assign bist_fail_mask_enabled = bist_fail_mask & {ROWS*COLUMNS{bist_en}};
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;
