@@ -75,7 +75,7 @@ commit. Changes since freeze:
 | --- | --- | --- |
 | a0231e2 | cap ring entries held in a packed array | signoff `rtl`, run_dd7008b: 214 of 9,409 registers differed, all behind `u_injector.u_cap_ring.entry`, which synthesis had folded into a memory of two wide words and named apart from the RTL |
 | a0231e2 | BIST fail mask taken with the synchronized done as its enable | signoff `crossings`, run_dd7008b: `bist_status_mask` took `u_bist.fail_mask` with no enable that follows from a listed synchronizer |
-| (this commit) | BIST fail mask gated by `bist_en` on its way to the register file, as done and fail are | signoff `crossings`, run_35c3ce6: the same line after the change above. In func mode `bist_en` is held low, so the synchronized done is a constant and no longer qualifies the mask, which was still live. With the gate the mask is constant in func mode; a crossings run on the clock-tree database of the new netlist (`--only crossings`, out folder s4_xA) had no qualified failure |
+| 5f5b238 | BIST fail mask gated by `bist_en` on its way to the register file, as done and fail are | signoff `crossings`, run_35c3ce6: the same line after the change above. In func mode `bist_en` is held low, so the synchronized done is a constant and no longer qualifies the mask, which was still live. With the gate the mask is constant in func mode; a crossings run on the clock-tree database of the new netlist (`--only crossings`, out folder s4_xA) had no qualified failure |
 
 ## Layout of the repository
 
