@@ -163,3 +163,11 @@ with ``clk`` reaching its flops with 51 ps of skew at SS. For R8, hold
 buffers take 5.76% of the cell area (8,678 buffers). For R12, static IR
 reads 2.37% on VDD and 2.13% on VSS at the workload power. These three
 figures rest on the macros' typical-only views and are estimates.
+
+Run ``run_194d9e9`` (``runs/run_194d9e9.rst``) repeats the flow from
+synthesis after the BIST mask gate, with port buffers on ``bist_done`` and
+``bist_fail``. For R7, hold including removal reads at least +6.5 ps in
+every mode and corner (+9.4 ps at SS in func), with ``clk`` reaching its
+flops with 76 ps of skew at SS. For R8, hold buffers take 4.53% of the cell
+area (6,744 buffers). For R12, static IR reads 1.66% on VDD and 2.31% on VSS
+at the workload power. These figures are estimates for the same reason.

@@ -25,3 +25,10 @@ run_35c3ce6_grt,2026-12-23,6e60fdd,global route,10.7,0,5.0,0,,,,"setup repaired 
 run_35c3ce6_route,2026-12-23,6e60fdd,detailed route,8.9,0,-13.1,0,0,,,"extracted in the ECO's first session: func setup +8.9, hold -1.4; capture hold -13.1; shift -1.3"
 run_35c3ce6_eco,2026-12-23,c077f01,timing ECO,14.4,0,8.0,0,0,,,"467 hold buffers (403 func, 42 capture, 22 shift), 1 resized; every wire rerouted from the global routes"
 run_35c3ce6,2026-12-23,35c3ce6,signoff,9.2,0,4.5,0,0,14356,83450,"signoff run on the final GDS; SIGNOFF FAIL: stale pending rows, the BIST mask crossing and two port buffers"
+run_194d9e9_place,2026-12-23,5f5b238,placement,2.9,0,,,,13490,,RTL 5f5b238; ideal clocks; port buffers on bist_done and bist_fail
+run_194d9e9_cts,2026-12-23,5f5b238,clock tree,-89.6,-17056,-55.9,,,,,after the trees and chains; before repair
+run_194d9e9_hold,2026-12-23,5f5b238,hold,-0.3,,4.6,,,,,"5,675 hold buffers in func, 5 bist, 19 shift, 18 capture"
+run_194d9e9_grt,2026-12-23,5f5b238,global route,-8.5,-47,5.0,0,,,,"setup repaired with 15 ps of margin from -42.1 ps (1,021 resized); 9 endpoints left in the cap ring; 40 hold buffers"
+run_194d9e9_route,2026-12-23,5f5b238,detailed route,2.4,0,-8.3,0,0,,,"extracted in the ECO's first session: func setup +2.4, hold -8.3; capture hold -7.2; shift +0.5"
+run_194d9e9_eco,2026-12-23,5f5b238,timing ECO,10.1,0,8.0,0,0,,,"974 hold buffers (864 func, 97 capture, 13 shift), 2 resized; every wire rerouted from the global routes"
+run_194d9e9,2026-12-23,194d9e9,signoff,8.8,0,6.5,0,0,14215,81753,"signoff run on the final GDS after the final stage's port-net names; SIGNOFF PASS with an empty pending list (28 checks passed)"

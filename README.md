@@ -12,54 +12,51 @@ with ORFS synthesis and the project's own Tcl stages.
 
 ![Routed design](doc/layout.png)
 
-The picture shows run `run_35c3ce6` after the ECO and detailed routing, signal layers M2
+The picture shows run `run_194d9e9` after the ECO and detailed routing, signal layers M2
 to M7 only: the twelve macros in four rows and three columns on the east
 side (light, few wires over them), the two decoders west of them, and the
 injector, output stage and output pins along the east edge.
 `doc/placement.png` shows the placed cells of an earlier run coloured by
 unit.
 
-**The block is not signed off.** The second pass (run `run_35c3ce6`, RTL
-a0231e2, flow c077f01, bench 35c3ce6) adds a timing ECO on the routed
-database, and `signoff` has run whole in all four modes: `SIGNOFF FAIL`,
-with two real misses left, both in `signoff/pending`. Setup, hold, removal,
-slew, static IR, the RTL comparison and the constraint audits of every mode
-now pass. Open: `bist_done` and `bist_fail` reach their ports without a port
-buffer, and the crossing check still finds no qualifier for the BIST fail
-mask after the RTL change meant to give it one.
+**Sign-off.** The third pass (run `run_194d9e9`: RTL 5f5b238, flow 5f5b238
+to the ECO, final stage 194d9e9) has run `signoff` whole in all four modes
+with an empty `signoff/pending`: **`SIGNOFF PASS`** (28 checks passed, the
+rest not applicable). Its record is
+`runs/run_194d9e9.rst`.
 
 ## Targets and results
 
-Figures from the sign-off run are from `signoff run` on run_35c3ce6 (report
-figures in `runs/signoff.csv`); the project's own reports ran on the same
-database with `make reports` and the netlist simulations with the targets of
-`mk/sims.mk`.
+Figures from the sign-off run are from `signoff run --record` on run_194d9e9
+at commit 194d9e9 (report figures in `runs/signoff.csv`); the project's own
+reports ran on the same database with the report targets of `mk/reports.mk`,
+and the netlist simulations with the targets of `mk/sims.mk`.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| throughput | 2 codewords per cycle | 2.0 | signoff bench, run_35c3ce6 (a0231e2) |
-| latency, every bit | at most 404 cycles | 398 in every run | signoff bench and gate-level bench, run_35c3ce6 |
-| bench against the model | every run passes | 12 of 12 on RTL and on the final netlist | signoff bench and gatesim, run_35c3ce6 |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 17 of 20 (85%) | signoff mutants, run_35c3ce6 |
-| coverage | 90% lines and branches | 99.8% lines, 99.0% branches | signoff coverage, run_35c3ce6 |
-| cells | about 48,000 planned | 70,863 synthesized, 83,450 placed and routed (taps, fill and macros aside) | run_35c3ce6 |
-| main clock, setup | 941 ps at SS with OCV | +9.2 ps in func at SS, +190 ps at TT, +256 ps at FF; bist +24.5 ps at SS | signoff slack, run_35c3ce6 |
-| hold, every mode | at least 0 at SS, TT and FF | func +10.6 / +11.3 / +4.5 ps; bist the same; capture +11.0 / +8.1 / +4.5 ps; shift +23.1 / +12.6 / +7.7 ps (SS / TT / FF, removal included) | signoff slack, run_35c3ce6 |
-| shift and capture setup | 4 ns | +2.094 ns (shift), +1.415 ns (capture) at SS | signoff slack, run_35c3ce6 |
-| static IR, func | 2.4% at the workload power | 2.37% on VDD (16.6 mV), 2.13% on VSS | signoff ir, run_35c3ce6 |
-| static IR, shift | 3% per rail | 0.67% VDD, 1.00% VSS (every scan flop at 0.5 transitions per shift cycle, macros idle) | make report-ir-shift, run_35c3ce6 |
-| power at the workload | about 53 mW planned | 62.3 mW at TT (macros 20.0 mW) | signoff power, run_35c3ce6 |
-| routing | no violation | 0 router violations, 528,539 um of wire | signoff routing, run_35c3ce6 |
-| DRC | no class beyond a stock block's | 0 judged violations (30,537 markers in stock rules not judged) | signoff drc, run_35c3ce6 |
-| utilization | 52% at floorplan | 60.2% routed (cells, taps and macros over the core) | signoff placement and make report-utilization, run_35c3ce6 |
-| die | about 1.5:1, tall | 131.3 x 194.4 um (core 127.0 x 190.1 um) | run_35c3ce6 |
-| shift-group share | at most 35% per 48 um tile | 29.4% at most (tile 2,3) | make report-shift-groups, run_35c3ce6 |
-| SLVT share | at most 28% of cells | 9.54% | make report-slvt, run_35c3ce6 |
-| hold buffers | under 8% of cell area | 5.76% (8,678 buffers, 632.6 um2) | make report-hold-buffers, run_35c3ce6 |
-| clock tree | one tree per clock, skew reported | clk insertion 330.8 ps mean, skew 54.8 ps at SS (func) | make report-clock-skew, run_35c3ce6 |
-| scan flush | every chain shifts | 16 chains, 9,349 flops, pass; fails on a bypassed flop as it should | make scan-flush, run_35c3ce6 |
-| four-state reset | no control output unknown | pass; fails with a synchronizer's reset removed | make four-state-reset, run_35c3ce6 |
-| BIST on the final netlist | passes, finds a bad macro | pass; a stuck bit in macro 7 is found and named | make bist-netlist, run_35c3ce6 |
+| throughput | 2 codewords per cycle | 2.0 | signoff bench, run_194d9e9 (5f5b238) |
+| latency, every bit | at most 404 cycles | 398 in every run | signoff bench and gate-level bench, run_194d9e9 |
+| bench against the model | every run passes | 12 of 12 on RTL and on the final netlist | signoff bench and gatesim, run_194d9e9 |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 17 of 20 (85%) | signoff mutants, run_194d9e9 |
+| coverage | 90% lines and branches | 99.8% lines, 99.0% branches | signoff coverage, run_194d9e9 |
+| cells | about 48,000 planned | 71,191 synthesized, 81,753 placed and routed (taps, fill and macros aside) | run_194d9e9 |
+| main clock, setup | 941 ps at SS with OCV | +8.8 ps in func at SS, +184 ps at TT, +268 ps at FF; bist +11.4 ps at SS | signoff slack, run_194d9e9 |
+| hold, every mode | at least 0 at SS, TT and FF | func +9.4 / +12.0 / +6.5 ps; bist the same; capture +10.3 / +10.7 / +6.5 ps; shift +25.4 / +13.5 / +7.8 ps (SS / TT / FF, removal included) | signoff slack, run_194d9e9 |
+| shift and capture setup | 4 ns | +2.079 ns (shift), +1.444 ns (capture) at SS | signoff slack, run_194d9e9 |
+| static IR, func | 2.4% at the workload power | 1.66% on VDD (11.6 mV), 2.31% on VSS (16.2 mV) | signoff ir, run_194d9e9 |
+| static IR, shift | 3% per rail | 0.69% VDD, 0.86% VSS (every scan flop at 0.5 transitions per shift cycle, macros idle) | make report-ir-shift, run_194d9e9 |
+| power at the workload | about 53 mW planned | 61.5 mW at TT (macros 20.0 mW) | signoff power, run_194d9e9 |
+| routing | no violation | 0 router violations, 521,255 um of wire | signoff routing, run_194d9e9 |
+| DRC | no class beyond a stock block's | 0 judged violations (30,937 markers in stock rules not judged) | signoff drc, run_194d9e9 |
+| utilization | 52% at floorplan | 59.4% routed (cells, taps and macros over the core) | signoff placement and make report-utilization, run_194d9e9 |
+| die | about 1.5:1, tall | 131.8 x 194.4 um (core 127.4 x 190.1 um) | run_194d9e9 |
+| shift-group share | at most 35% per 48 um tile | 30.8% at most (tile 1,1) | make report-shift-groups, run_194d9e9 |
+| SLVT share | at most 28% of cells | 8.04% | make report-slvt, run_194d9e9 |
+| hold buffers | under 8% of cell area | 4.53% (6,744 buffers, 491.6 um2) | make report-hold-buffers, run_194d9e9 |
+| clock tree | one tree per clock, skew reported | clk insertion 301.5 ps mean, skew 66.4 ps at SS (func) | make report-clock-skew, run_194d9e9 |
+| scan flush | every chain shifts | 16 chains, 9,349 flops, pass; fails on a bypassed flop as it should | make scan-flush, run_194d9e9 |
+| four-state reset | no control output unknown | pass; fails with a synchronizer's reset removed | make four-state-reset, run_194d9e9 |
+| BIST on the final netlist | passes, finds a bad macro | pass; a stuck bit in macro 7 is found and named | make bist-netlist, run_194d9e9 |
 
 The macro timing views are typical-only and the macros' power is the
 specification's 1.5 mW each, so every timing figure that involves a macro pin
@@ -118,16 +115,35 @@ the content of its inputs changes.
 ## Status
 
 Closed: specification, interface and design review; reference model; RTL of
-every unit (frozen, with the two changes listed above); the bench with
+every unit (frozen, with the three changes listed above); the bench with
 twelve runs, passing against the model on RTL and on the final netlist, with
 coverage and mutants; constraints for the four modes, whose audits pass;
 floorplan, power grid, scan swap, placement, clock trees with the leaf clock
 muxes, 16 scan chains in four shift groups with buffered scan ports, hold
 repair in every mode, routing, the timing ECO on the routed database and
-GDS, with setup, hold, removal, slew and static IR met in `run_35c3ce6`; the
-project's reports and netlist simulations.
+GDS, with setup, hold, removal, slew and static IR met in `run_194d9e9`;
+port buffers on every switching port; the crossing list, every entry of
+which the check finds in the netlist; the project's reports and netlist
+simulations.
 
-Open (each in `signoff/pending`): port buffers on `bist_done` and
-`bist_fail` (the placement stage now inserts them, after that run, so the
-fix has not yet been through the layout), and the crossing qualifier of the
-BIST fail mask. The cell count is 1.5 times the plan.
+Open: nothing in `signoff/pending`. The cell count is 1.5 times the plan.
+
+Known weaknesses, each written down and none judged by `signoff`:
+
+- The macros' timing views are typical only and their power is the
+  specification's 1.5 mW each, so figures on macro paths, power and IR are
+  estimates. The VSS drop of 2.31% leaves 0.09 points to the 2.4% limit.
+- The `rtl` comparison rests 16 of its 30,191 points on random runs.
+- Six of the drawn mutants survive. None of them was killed by an added test,
+  and for each the reason below comes from reading the mutated netlist and
+  the RTL, with the existing runs repeated on the mutant; none was proved
+  formally.
+
+| Mutant | Change | Why no test kills it |
+| --- | --- | --- |
+| 7 | cap ring refill index, bit 0 of the held landing index stuck at 1 | it refills ring slot 3 at a landing only when the target codeword is 0 mod 32, and no row reads that slot before row 0 refills it again |
+| 14 | decoder 0 candidate compare, one key bit inverted (candidates 6 and 7) | the two candidates differ in one flip, so at most one is valid unless both give the same flips and metric; an invalid key cannot cross the inverted bit |
+| 100 | phase lock, bit 3 of the row 1 against row 2 codeword count stuck at 0 | the count stays between -1 and 5, so bit 3 is never set |
+| 102 | register file, the snapshot request no longer cleared by its acknowledge | the request is raised again while the write waits, the counters are copied twice, and the write is still acknowledged in the same cycle; the interface documents no cycle for the copy |
+| 13 | macro write enable no longer blocked by `test_mode` (row 0, column 1) | only a clocked test-mode period followed by normal operation without reset would show it, and the documents define no output for that |
+| 99 | macro read enable always on during BIST (row 0, column 0) | outside BIST it is on either way, and during BIST only the checker reads the data, whose result did not change with a stuck bit in that macro |
