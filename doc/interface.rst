@@ -217,7 +217,8 @@ Registers
      - ID
      - read
      - reg
-     - [31:0] 0x1FEC0100
+     - [31:16] block code 0x1FEC, [15:8] major revision, [7:0] minor
+       revision; 0x1FEC0101 in revision 1.1
      - 
    * - 0x01
      - INJECT_CONTROL
@@ -279,25 +280,25 @@ Registers
      - read
      - clk
      - snapshot of the corrected codeword count
-     - 
+     - 0 until the first SNAPSHOT after ``rst_n``
    * - 0x11
      - UNCORRECTABLE
      - read
      - clk
      - snapshot of the uncorrectable codeword count
-     - 
+     - 0 until the first SNAPSHOT after ``rst_n``
    * - 0x12
      - INJECTED
      - read
      - clk
      - snapshot of the injected symbol count
-     - 
+     - 0 until the first SNAPSHOT after ``rst_n``
    * - 0x13
      - FRAMING
      - read
      - clk
      - snapshot of the framing error count
-     - 
+     - 0 until the first SNAPSHOT after ``rst_n``
    * - 0x14
      - BIST_STATUS
      - read
@@ -307,10 +308,21 @@ Registers
 
 Fields not listed read as zero. The settings registers (0x01 to 0x05) are
 shadow registers. Reads return the shadow value, which takes effect only
-after an APPLY. The counter registers return the values of the last SNAPSHOT,
-and are undefined until the first SNAPSHOT after ``rst_n``. STATUS bits 1 and
-2 pass through two-stage synchronizers and lag the clk domain by up to three
-``reg_clk`` cycles.
+after an APPLY. The counter registers return the values of the last SNAPSHOT.
+From the clk-domain reset until the first SNAPSHOT after it they read zero.
+``reg_rst_n`` alone leaves them as they are. STATUS bits 1 and 2 pass through
+two-stage synchronizers and lag the clk domain by up to three ``reg_clk``
+cycles.
+
+The register port learns of a clk-domain reset through the synchronizer of
+STATUS bit 2. The reset is seen at the ``reg_clk`` edge at which that
+synchronizer's output rises, the second or third edge after ``rst_n`` falls.
+The counter clear and the hold on clk-side accesses both start at that edge,
+so the port never serves a counter read while the clear is changing. The held
+counter words themselves are not reset, because the register port may be
+sampling them when ``rst_n`` falls. The clear is a flag on the reg side that
+selects zero for the four counter reads, is set while the reset is seen, and
+is removed at the edge that acknowledges a SNAPSHOT.
 
 Requests that meet
 ------------------
@@ -339,6 +351,29 @@ Requests that meet
        each event enters its count.
    * - any access to a clk-side register during ``rst_n`` low
      - not acknowledged until the clk domain has left reset
+   * - a counter read in flight when ``rst_n`` falls
+     - acknowledged at or before the edge at which the reset is seen: it
+       returns the last snapshot, which no copy can change while the read is
+       served. Not yet acknowledged at that edge: it waits for the reset to end
+       and returns zero
+   * - a SNAPSHOT in flight when ``rst_n`` falls
+     - acknowledged at or before the edge at which the reset is seen: the copy
+       was taken before the reset, and the counters read zero afterwards until
+       the next SNAPSHOT. Otherwise the write waits, the clk side takes the
+       copy after the reset ends from the counts since the reset, and the
+       acknowledge of that write ends the clear. It is the first SNAPSHOT after
+       the reset
+   * - a read in the first cycle after ``rst_n`` ends
+     - a counter read is acknowledged once the reset is no longer seen, and
+       returns zero. ID and the other reg-side registers are served as usual
+   * - a read in the first cycle after ``reg_rst_n`` ends
+     - ignored until the reg_clk reset synchronizer has released. A counter
+       read then returns the last snapshot, or zero if the clk domain was
+       reset after that snapshot
+   * - ``rst_n`` and ``reg_rst_n`` together
+     - the counters read zero once both resets have ended, until the first
+       SNAPSHOT. The clear is set even while the register port is in reset,
+       because the synchronizer of STATUS bit 2 has no reset
    * - an access in the first cycle after ``reg_rst_n`` is released
      - ignored until the reg_clk reset synchronizer has released, then
        served as usual

@@ -450,6 +450,18 @@ They are read as a snapshot: writing the SNAPSHOT register copies all four at
 once into held words, and the write is acknowledged once the copy has landed.
 The interface document gives the edge of the copy.
 
+From the clk-domain reset until the first SNAPSHOT after it the four counter
+registers read zero. The held words have no reset, since the reg_clk side may
+be sampling them when ``rst_n`` falls and a reset edge there would break the
+qualified crossing. The clear is applied on the reg_clk side instead. A flag
+with no reset is set in every ``reg_clk`` cycle in which the synchronized clk
+reset state reads high, and is removed by the edge that acknowledges a
+SNAPSHOT. While it is set, the counter reads return zero. ``reg_rst_n`` alone
+changes neither the flag nor the held words. The flag starts at the same edge
+that stops the acknowledge of clk-side accesses, so no counter read can be
+served with the flag changing under it. The interface document gives the
+outcome of each request that meets the clear.
+
 Each event enters its count at a fixed edge. The two codewords of the beat
 sampled at edge *k* are in the corrected and uncorrectable counts from edge
 *k* + 12 on. A hit symbol or a framing error of a row word that is registered
@@ -499,7 +511,8 @@ the third rising edge of ``clk`` after ``rst_n`` rises.
      - 4 ``reg_clk`` periods (40 ns)
      - the clk domain: valid flags of the pipeline, fill count, lock, ring
        counts, counters, generators, applied settings (to defaults until the
-       reload), BIST state
+       reload), BIST state. The counter registers read zero until the next
+       SNAPSHOT
    * - ``reg_rst_n``
      - 4 ``reg_clk`` periods (40 ns)
      - the reg_clk domain: shadow and applied settings, handshakes, the
