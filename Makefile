@@ -246,3 +246,6 @@ include mk/ir.mk
 
 # hand-off views
 include mk/views.mk
+
+# revision 1.1
+include mk/r11.mk
