@@ -1,6 +1,6 @@
 --- a/tb/albiorix_ifec_tb.sv
 +++ b/tb/albiorix_ifec_tb.sv
-@@ -7,6 +7,7 @@
+@@ -7,11 +7,13 @@
    localparam int EXACT = 4;
    localparam int RANGE_SNAPSHOT = 8;
    localparam int DONE_OR_ZERO = 16;
@@ -8,7 +8,13 @@
    localparam int DRIVE_PS = 188;
    localparam int FIRST_CHECKED_EDGE = 8;
    localparam int BIST_DONE_LIMIT = 1400;
-@@ -119,6 +120,9 @@
+   localparam int ACCESS_TIMEOUT = 500;
+   localparam int SHOWN_MISMATCHES = 20;
++  localparam int SHOWN_CASE_MISMATCHES = 6;
+ 
+   logic clk;
+   logic rst_n;
+@@ -119,6 +121,9 @@
    logic [31:0] access_mask[$];
    longint access_latest[$];
    int access_flags[$];
@@ -18,7 +24,7 @@
    int access_next = 0;
    int access_state = 0;
    int access_cycles = 0;
-@@ -139,6 +143,14 @@
+@@ -139,6 +144,14 @@
    int status_reads = 0;
    int status_reads_after_fall = 0;
  
@@ -33,19 +39,27 @@
    // the small bias keeps real delays from truncating to the picosecond below
    task automatic wait_until(longint time_ps);
      if (time_ps > clock_ps) begin
-@@ -149,6 +161,11 @@
+@@ -148,8 +161,18 @@
+   endtask
  
    task automatic mismatch(string text);
++    bit shown;
      mismatches++;
+-    if (mismatches <= SHOWN_MISMATCHES && !finished) begin
++    shown = mismatches <= SHOWN_MISMATCHES;
++
++    // each named case shows its own first mismatches as well
 +    foreach (case_name[index]) begin
 +      if (clk_edge >= case_first[index] && clk_edge <= case_last[index]) begin
 +        case_mismatches[index]++;
++        shown |= case_mismatches[index] <= SHOWN_CASE_MISMATCHES;
 +      end
 +    end
-     if (mismatches <= SHOWN_MISMATCHES && !finished) begin
++    if (shown && !finished) begin
        $display("MISMATCH edge %0d (%0t ps): %s", clk_edge, $time, text);
      end
-@@ -184,6 +201,16 @@
+   endtask
+@@ -184,6 +207,16 @@
          mismatch("no BIST_STATUS read issued after bist_en fell showed done");
        end
      end
@@ -62,7 +76,7 @@
      if (latency_count > 0) begin
        $display("FIGURE latency_cycles %0d", latency_max);
      end else begin
-@@ -212,13 +239,13 @@
+@@ -212,13 +245,13 @@
    task automatic open_file(string name, output int handle);
      string header;
      int count;
@@ -79,7 +93,7 @@
      end
    endtask
  
-@@ -232,7 +259,9 @@
+@@ -232,7 +265,9 @@
      logic [767:0] rel;
      logic [255:0] data;
      string word;
@@ -90,7 +104,7 @@
      logic [31:0] values[4];
  
      open_file("stimulus.hex", handle);
-@@ -257,10 +286,26 @@
+@@ -257,10 +292,26 @@
      $fclose(handle);
  
      open_file("commands.hex", handle);
@@ -121,7 +135,7 @@
        if (word == "write" || word == "read" || word == "range") begin
          access_kind.push_back(word == "write" ? 0 : (word == "read" ? 1 : 2));
          access_edge.push_back(int'(fields[0]));
-@@ -269,6 +314,9 @@
+@@ -269,6 +320,9 @@
          access_mask.push_back(fields[3][31:0]);
          access_latest.push_back(fields[4]);
          access_flags.push_back(int'(fields[5]));
@@ -131,7 +145,7 @@
        end else if (word == "track") begin
          track_edge.push_back(int'(fields[0]));
          for (int index = 0; index < 4; index++) begin
-@@ -506,11 +554,62 @@
+@@ -506,11 +560,62 @@
      return value;
    endfunction
  
