@@ -48,3 +48,68 @@ r11-bench: views-power r11-src
 
 r11-mutants: views-power r11-src
 	signoff run $(R11_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/r11-mutants
+
+# The ECO on the routed 1.0 database. The registers whose next state the RTL
+# patch changes are named here, from eco/register_file.patch.
+R11_REGISTERS = 'u_register_file.reg_rdata[[]*' 'u_register_file.counters_cleared$$*'
+R11_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_*LVT_SS_nldm_2*.lib.gz)) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+	$(KIT_MACRO_LIB)
+R11_HOLD_MARGIN ?= 4
+R11_ENV = R11_DIR=$(R11_DIR) START_DB=$(BUILD_DIR)/final.odb START_DIR=$(BUILD_DIR) HOLD_MARGIN=$(R11_HOLD_MARGIN)
+R11_SCRIPTS = flow/setup.tcl eco/common.tcl
+
+.PHONY: r11-edits r11-functional r11-hold r11-route r11
+
+r11-edits: $(R11_DIR)/edits.txt
+r11-functional: $(R11_DIR)/1_functional.odb
+r11-hold: $(R11_DIR)/2_hold.odb
+r11-route: $(R11_DIR)/3_route.odb
+r11: $(R11_DIR)/final.gds
+
+$(R11_DIR)/edits.key: $(R11_DIR)/1_synth.v $(BUILD_DIR)/final.gds FORCE
+	$(call stage_key,$< $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/final.odb eco/cone_patch.py eco/netlist_dump.tcl,$(R11_REGISTERS))
+
+$(R11_DIR)/edits.txt: $(R11_DIR)/edits.key
+	@mkdir -p $(R11_LOGS)
+	DB=$(BUILD_DIR)/final.odb DUMP=$(R11_DIR)/start_nets.tsv $(OPENROAD) eco/netlist_dump.tcl > $(R11_LOGS)/edits_dump.log 2>&1 \
+		|| { tail -20 $(R11_LOGS)/edits_dump.log; exit 1; }
+	python3 eco/cone_patch.py --registers $(R11_REGISTERS) --old $(BUILD_DIR)/1_synth.v --new $(R11_DIR)/1_synth.v \
+		--dump $(R11_DIR)/start_nets.tsv --liberty $(R11_LIBERTY) --edits $@.new --summary $(R11_DIR)/edits_summary.txt
+	mv $@.new $@
+
+$(R11_DIR)/functional.key: $(R11_DIR)/edits.txt FORCE
+	$(call stage_key,$< $(R11_SCRIPTS) eco/functional.tcl eco/spares.tcl $(CONSTRAINTS),$(DONT_USE_CELLS) $(R11_HOLD_MARGIN))
+
+$(R11_DIR)/1_functional.odb: $(R11_DIR)/functional.key
+	$(R11_ENV) TO_STAGE=1_functional $(OPENROAD) eco/functional.tcl > $(R11_LOGS)/1_functional.log 2>&1 \
+		|| { tail -40 $(R11_LOGS)/1_functional.log; exit 1; }
+
+$(R11_DIR)/hold.key: $(R11_DIR)/1_functional.odb FORCE
+	$(call stage_key,$< $(R11_SCRIPTS) eco/hold_mode.tcl $(ALL_CONSTRAINTS),$(DONT_USE_CELLS) $(R11_HOLD_MARGIN))
+
+$(R11_DIR)/2_hold.odb: $(R11_DIR)/hold.key
+	$(R11_ENV) MODE=shift FROM_STAGE=1_functional TO_STAGE=2_1_shift $(OPENROAD) eco/hold_mode.tcl > $(R11_LOGS)/2_1_shift.log 2>&1 \
+		|| { tail -40 $(R11_LOGS)/2_1_shift.log; exit 1; }
+	$(R11_ENV) MODE=capture FROM_STAGE=2_1_shift TO_STAGE=2_2_capture $(OPENROAD) eco/hold_mode.tcl > $(R11_LOGS)/2_2_capture.log 2>&1 \
+		|| { tail -40 $(R11_LOGS)/2_2_capture.log; exit 1; }
+	$(R11_ENV) MODE=bist FROM_STAGE=2_2_capture TO_STAGE=2_hold $(OPENROAD) eco/hold_mode.tcl > $(R11_LOGS)/2_3_bist.log 2>&1 \
+		|| { tail -40 $(R11_LOGS)/2_3_bist.log; exit 1; }
+
+$(R11_DIR)/route.key: $(R11_DIR)/2_hold.odb FORCE
+	$(call stage_key,$< $(R11_SCRIPTS) eco/route.tcl)
+
+$(R11_DIR)/3_route.odb: $(R11_DIR)/route.key
+	$(R11_ENV) FROM_STAGE=2_hold TO_STAGE=3_route $(OPENROAD) eco/route.tcl > $(R11_LOGS)/3_route.log 2>&1 \
+		|| { tail -40 $(R11_LOGS)/3_route.log; exit 1; }
+
+# GDS by the flow scripts' merge, as for 1.0
+$(R11_DIR)/final.key: $(R11_DIR)/3_route.odb FORCE
+	$(call stage_key,$< $(R11_SCRIPTS) eco/final.tcl)
+
+$(R11_DIR)/final.gds: $(R11_DIR)/final.key
+	$(R11_ENV) FROM_STAGE=3_route $(OPENROAD) eco/final.tcl > $(R11_LOGS)/4_final.log 2>&1 || { tail -40 $(R11_LOGS)/4_final.log; exit 1; }
+	mkdir -p $(R11_ORFS_RESULTS)
+	cp $(R11_DIR)/final.def $(R11_ORFS_RESULTS)/6_final.def
+	$(R11_ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' > $(R11_LOGS)/4_gds.log 2>&1 || { tail -40 $(R11_LOGS)/4_gds.log; exit 1; }
+	cp $(R11_ORFS_RESULTS)/6_final.gds $@

@@ -1,0 +1,156 @@
+Revision 1.1
+============
+
+Revision 1.1 of Albiorix-IFEC changes the register map in two points and adds
+spare cells for later metal-only fixes. It is made as an all-layer ECO on the
+routed database of release 1.0, so the outline, pins, abstract, macro places,
+power grid and clock tree of 1.0 stand, and no 1.0 cell moves. The top level
+exchanges the GDS, netlist, SPEF, Liberty and power views and keeps its
+floorplan, LEF and SDC.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0
+     - 1.1
+   * - ID
+     - 0x1FEC0100
+     - 0x1FEC0101
+   * - CORRECTED, UNCORRECTABLE, INJECTED, FRAMING after ``rst_n``
+     - undefined until the first SNAPSHOT
+     - zero until the first SNAPSHOT
+   * - spare cells
+     - none
+     - spare groups over the standard-cell area (specification, Spare cells)
+
+The interface document gives the outcome of every request that meets the
+counter clear. The clear is one register on the reg_clk side,
+``u_register_file.counters_cleared``, set while the synchronized clk reset
+state reads high and cleared by the edge that acknowledges a SNAPSHOT. It
+selects zero on the four counter reads. The held counter words and every
+crossing stay as they are in 1.0.
+
+RTL patch
+---------
+
+The 1.0 RTL, model, testbench and scripts are frozen, so that ``make`` still
+rebuilds the 1.0 database. Every change of revision 1.1 is a patch in
+``eco/``, which ``make r11-src`` applies to a copy in ``build/r11/src``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Changes
+   * - ``eco/register_file.patch``
+     - ID value, the clear flag and the zero on the counter reads
+   * - ``eco/model.patch``
+     - the same in the reference model, and the scenarios of the new cases
+   * - ``eco/testbench.patch``
+     - the bench reads the vectors of the copy and checks the new cases
+
+The copy is synthesized as it stands with the 1.0 synthesis settings
+(``make r11-synth``). That netlist is the synthesized netlist of the 1.1
+sign-off configuration, so the equivalence check compares the 1.1 database
+with it.
+
+Functional patch
+----------------
+
+No tool computes a functional patch from two netlists, so
+``eco/cone_patch.py`` derives it. Registers, macros and ports keep their names
+from one synthesis to the next, and gates and nets do not. The registers whose
+next state the RTL patch changes are named from the RTL change: the 32 bits of
+``u_register_file.reg_rdata`` and the new flag. For each of them, the input
+cone is copied from the new netlist gate by gate, down to a register, a port,
+a constant, or an old net of the same structure (the same gates on the same
+sources, with buffers transparent) that the 1.0 database still holds under its
+name and driver. Synthesis buffers are not copied, because the repair step
+buffers the copy for its loads.
+
+The named list is checked, not trusted. Both netlists are simulated on the
+same 4,096 random words at every register output and port, and a register or
+macro input elsewhere whose words differ, or a register named but missing,
+stops the patch. Random words miss a change that only rare states show (an
+address decode with its request and acknowledge holds on 1 of several
+thousand words), so the list itself comes from the RTL change, and the
+equivalence check of sign-off proves the patched database against the new
+netlist.
+
+ECO stages
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - edits
+     - ``eco/netlist_dump.tcl``, ``eco/cone_patch.py``
+     - net drivers of the 1.0 database and the edit list
+   * - functional
+     - ``eco/functional.tcl``
+     - fill removed, cones created and joined, dead logic swept, new cells
+       placed and legalized with every 1.0 cell locked, the new flop put in a
+       scan chain, repair of the new logic with the 1.0 cells dont_touch, the
+       read-path resize of the review, spare cells
+   * - hold
+     - ``eco/hold_mode.tcl``
+     - hold repair of what changed in shift, capture and bist, one session a
+       mode
+   * - route
+     - ``eco/route.tcl``
+     - every net on a new, removed or rejoined pin loses its wires; global
+       route of those nets, fill, detailed route of the unrouted nets
+   * - final
+     - ``eco/final.tcl``
+     - checks, port net names as in 1.0, database, DEF, netlist and GDS
+
+Each stage writes its own database under ``build/r11`` and starts from the one
+before. The 1.0 database is read and never written.
+
+Scan and test
+-------------
+
+The new flop is a scan flop, as every functional flop of 1.0 is. It takes the
+leaf clock net, the scan enable and the chain place of the nearest chained
+register-file flop, and goes in after it, so its shift group is that flop's
+group and the chain stays inside one group. The stage writes the new chain
+table. Capture and shift timing of the new paths are repaired and signed off
+like every other path. The spare flops are outside every chain, and the scan
+check lists them.
+
+Kept and counted
+----------------
+
+The sign-off configuration ``signoff/albiorix_ifec-r11.toml`` includes the
+locked limits of 1.0, runs all four modes at SS, TT and FF, and keeps the
+ports, pins, pin order, outline, placement and clock tree of the 1.0 final
+database in its ``[frozen]`` table. Its targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Derivation
+   * - start cells moved
+     - 0
+     - every 1.0 cell is locked in every legalization
+   * - cells added
+     - see Bounds
+     - copied gates, the new flop, repair and hold buffers, spare cells
+   * - cells removed
+     - see Bounds
+     - the 1.0 cone of the replaced register inputs
+   * - func setup at SS
+     - at least +3.3 ps
+     - the 1.0 figure
+   * - every other limit and own check
+     - as for 1.0
+     -

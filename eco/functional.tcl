@@ -1,0 +1,147 @@
+source flow/setup.tcl
+source eco/common.tcl
+set r11_dir $::env(R11_DIR)
+set report_dir $r11_dir/reports
+file mkdir $report_dir
+
+read_db $::env(START_DB)
+define_corners slow fast
+foreach lib $::slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $::fast_libs {
+  read_liberty -corner fast $lib
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# parasitics of the routed 1.0 layout, as the 1.0 timing ECO extracted them
+if {![info exists ::env(R11_TRIAL)]} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[$db getTech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $r11_dir/start.spef
+  read_spef -corner slow $r11_dir/start.spef
+  read_spef -corner fast $r11_dir/start.spef
+}
+set ::clock_tree_built 1
+read_constraints func
+if {[info exists ::env(R11_TRIAL)]} {
+  estimate_parasitics -placement
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M7 0.25
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+report_state "start"
+
+remove_fillers
+set start [start_snapshot]
+write_start_snapshot $start $report_dir/start_cells.tsv
+set dead_before [dead_instances]
+global_route -start_incremental
+
+# edits from eco/cone_patch.py
+set new_cells {}
+set touched_nets {}
+set outputs {}
+set tie_index 0
+set edits [open $r11_dir/edits.txt]
+while {[gets $edits line] >= 0} {
+  set fields [split_edit $line]
+  switch -- [lindex $fields 0] {
+    register_new {
+      lassign $fields - name master
+      if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+        error "functional: no scan twin for $master"
+      }
+      set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+      lappend new_cells $flop
+      set new_flop $flop
+    }
+    create {
+      lassign $fields - label master
+      set inst [odb::dbInst_create $block [$db findMaster $master] $label]
+      if {$inst eq "NULL"} {
+        error "functional: cannot create $label ($master)"
+      }
+      lappend new_cells $inst
+    }
+    output {
+      lassign $fields - label pin
+      set net [odb::dbNet_create $block ${label}_$pin]
+      [[$block findInst $label] findITerm $pin] connect $net
+      dict set outputs "$label $pin" $net
+      dict set touched_nets [$net getName] 1
+    }
+    connect - reconnect {
+      lassign $fields - name pin
+      set net [edit_reference [lrange $fields 3 end]]
+      set iterm [[$block findInst $name] findITerm $pin]
+      set old_net [$iterm getNet]
+      if {$old_net ne "NULL"} {
+        dict set touched_nets [$old_net getName] 1
+        $iterm disconnect
+      }
+      $iterm connect $net
+      dict set touched_nets [$net getName] 1
+    }
+    default {
+      error "functional: unparsed edit: $line"
+    }
+  }
+}
+close $edits
+puts "functional: [llength $new_cells] cells made"
+
+# dead logic
+set removed [sweep_dead $dead_before]
+puts "functional: [llength $removed] cells swept"
+set out [open $report_dir/removed_cells.tsv w]
+puts $out "instance\tmaster"
+foreach entry $removed {
+  puts $out [join $entry "\t"]
+}
+close $out
+
+# new cells at the centre of what they connect, then legal with every start cell locked
+place_new_cells $new_cells
+legalize_new $start
+
+# scan: the new flop joins the chain of the nearest register-file flop
+set chain_file $::env(START_DIR)/reports/scan_chains.csv
+join_chain $new_flop $chain_file $report_dir/scan_chains.csv
+legalize_new $start
+
+
+# repair of the new logic
+# The margins stay below the 1.0 slacks (func setup +3.3 ps at SS, hold +7.4
+# ps at FF), so that the resizer works on the new paths and leaves the old
+# ones. A 1.0 cell that it resizes keeps its place, or its old size where the
+# new one would overlap a neighbour.
+if {[info exists ::env(R11_TRIAL)]} {
+  estimate_parasitics -placement
+}
+report_state "after the edits"
+set before_repair [cell_names]
+repair_design -slew_margin 5
+if {![info exists ::env(R11_TRIAL)]} {
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
+settle_resized $start
+mark_new_cells $before_repair
+legalize_new $start
+report_state "after repair"
+
+clear_touched_wires
+global_route -end_incremental -congestion_report_file $report_dir/r11_func_congestion.rpt
+report_state "func after"
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/r11_func_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/r11_func_hold.rpt
+write_db $r11_dir/$::env(TO_STAGE).odb
+save_touched $report_dir/touched_nets.txt
