@@ -829,3 +829,136 @@ fixed group. ``clk`` and ``reg_clk`` are held low in shift, so
 the macros and the clock gates above the multiplexers are idle, and the
 macros' outputs are held as constants; their fan-out ends only at scan
 flops' D pins and at the macros' write data.
+
+Spare cells
+-----------
+
+Revision 1.1 is the tapeout revision, so its layout carries spare cells that a
+later metal-only change can take into use. They are placed after the
+functional ECO cells, in the row space that the 1.0 cells leave free, and no
+1.0 cell moves. Spares are grouped, and every group holds a small set of
+cells with its own tie cells, so that one group can serve a typical fix.
+
+Mix
+~~~
+
+Fixes in control logic most often add or remove a term of a condition,
+invert a polarity, choose between two values or add one bit of state. The
+mix covers these with the cells that the design itself is built from. Every
+spare is an LVT cell (``_L``), like most of the design, and none is a
+``xp`` or ``x1p`` size, which the flow does not use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each group
+     - Use
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - polarity, the complement of a multiplexer select, a driver for a
+       longer wire
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - AND and OR terms, or an inverter with one input left on its tie
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - OR and AND terms, or an inverter with one input left on its tie
+   * - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - a term added to an enable or a condition; with a NOR2 the AOI21 forms
+       an XOR, and with a NAND2 the OAI21 forms an XNOR
+   * - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - two-term conditions and bit compares
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a two-input multiplexer, with one of the group's inverters on the
+       select
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1, in the groups of the control areas only
+     - one bit of state, as the design's own flops
+   * - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     - hold every spare input
+
+The kit's Liberty has no MUX2 cell, so the AO22 stands in for it, as in the
+leaf clock multiplexers. The inputs of each NAND2 are tied high and every
+other input is tied low, so a NAND2 or NOR2 becomes an inverter when one of
+its inputs is cut from the tie. Outputs are left open. A group of 13 cells
+covers 1.210 um2, and with the flop 14 cells cover 1.575 um2.
+
+Every spare and every spare tie net is dont_touch, so that the repair steps
+of the ECO neither size nor remove them. The flops are dont_touch as well.
+That would keep them out of a clock tree built afterwards, but no tree is
+built after the spares are placed, and the clock of a flop that is taken
+into use is joined to an existing leaf net. The spares are left FIRM, so a
+later legalization keeps them where the placement report puts them.
+
+Each spare flop keeps SE and SI on its low tie cell, whether or not it is
+taken into use, so it is in none of the 16 scan chains.
+
+Groups
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Count
+     - Place
+   * - grid
+     - 48
+     - one in each 24 um square of the die grid that holds at least 8 um of
+       core in each direction, near its middle, so every 48 um tile holds
+       four
+   * - tile
+     - 3
+     - one in each 48 um tile that the grid leaves without a group: the
+       three tiles from y = 192 um, which hold the top row of the core
+   * - register port
+     - 4, with flops
+     - ``u_register_file``
+   * - event counters
+     - 3, with flops
+     - ``u_event_counters``
+   * - settings receiver
+     - 3, with flops
+     - ``u_settings_receiver``
+   * - injector control
+     - 8, with flops
+     - the phase lock, the cap ring and the four row trackers of
+       ``u_injector``
+   * - decoder 0 and decoder 1 select
+     - 3 each
+     - the candidate selects of ``u_decoder0`` and ``u_decoder1``
+
+The control areas are those whose rules are specified cycle by cycle and
+bit by bit, so a fix after tapeout is most likely there: the register map and
+its port, the crossings of the settings and counter snapshots, the marker
+lock, cap and row numbering of the injector, and the tie-break rule of the
+candidate compare. The area of each is found by query on the placed design:
+the cells named by its instances and two levels of logic in front of them.
+The candidate selects are combinational and lose their names when the
+netlist is flattened, so they are found from the pair, finalist and winner
+registers that they load. Each area's groups go to the 12 um bins of the
+die grid that hold most of its cells, at most one area group to a bin, in
+the order of the table.
+
+Every group is placed inside its bin, grid square or tile, cell by cell at
+the free site nearest to the group's point, so its cells lie within a few
+microns of each other. Tiles follow the shift-group report: 48 um from the
+die origin, a cell counted in the tile of its centre. The placement stops if
+a tile that has free row space holds no group, and lists a tile without row
+space as excused.
+
+Budget
+~~~~~~
+
+The spares may take at most 1% of the cell area (taps, fill, decap and
+macros aside), about 108 um2 of the 10,808 um2 of release 1.0, and the
+placement stops above it. The groups above hold 57 x 13 + 18 x 14 = 993
+cells, tie cells included, in 57 x 1.210 + 18 x 1.575 = 97.3 um2, which is
+0.90% of the 1.0 cell area. The figures of the revision's own run, per group
+and per tile, are in ``build/r11/reports/spares.txt``, and the place of every
+spare cell in ``build/r11/reports/spares.csv``.
