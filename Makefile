@@ -207,7 +207,7 @@ mutants: views-power
 early: views-power
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.odb -j $(SIGNOFF_CORES)
 
-ci: model mutants ci-flow early
+ci: model mutants ci-flow early r11-bench
 
 # The project's own checks run after the sign-off command. A miss fails the
 # target unless signoff/pending lists its key.
@@ -235,6 +235,11 @@ signoff: views-power final
 	  echo "hand-off views: pass"; \
 	else \
 	  echo "hand-off views: FAIL"; failed=1; \
+	fi; \
+	if $(MAKE) --no-print-directory r11-signoff; then \
+	  echo "revision 1.1: pass"; \
+	else \
+	  echo "revision 1.1: FAIL"; failed=1; \
 	fi; \
 	exit $$failed
 

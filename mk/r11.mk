@@ -113,3 +113,38 @@ $(R11_DIR)/final.gds: $(R11_DIR)/final.key
 	cp $(R11_DIR)/final.def $(R11_ORFS_RESULTS)/6_final.def
 	$(R11_ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' > $(R11_LOGS)/4_gds.log 2>&1 || { tail -40 $(R11_LOGS)/4_gds.log; exit 1; }
 	cp $(R11_ORFS_RESULTS)/6_final.gds $@
+
+# Sign-off of revision 1.1: the command, then the own checks and views on the
+# ECO database. A miss of an own check fails unless signoff/pending lists it
+# as r11_KEY.
+R11_SIGNOFF_OUT = build/signoff/$(DESIGN)-r11
+R11_OWN = DB=$(abspath $(R11_DIR))/final.odb REPORT_DIR=$(R11_DIR)/reports/own NETLIST=$(R11_DIR)/final.v \
+	CHAINS=$(R11_DIR)/reports/scan_chains.csv SIMS_DIR=$(R11_DIR)/sims BROKEN_DIR=$(R11_DIR)/broken
+R11_OWN_CHECKS = $(OWN_CHECKS) r11-check-scan:scan_check
+
+.PHONY: r11-signoff r11-check-scan
+
+r11-check-scan:
+	SCAN_DB=$(R11_DIR)/final.odb BUILD_DIR=$(R11_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit eco/check_scan.tcl \
+		2>&1 | tee $(R11_LOGS)/check_scan.log
+
+r11-signoff: views-power r11
+	@failed=0; \
+	signoff run $(R11_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=1; \
+	for check in $(R11_OWN_CHECKS); do \
+	  target=$${check%%:*}; key=$${check##*:}; \
+	  if $(MAKE) --no-print-directory $$target $(R11_OWN); then \
+	    echo "r11 own check $$target: pass"; \
+	  elif grep -q "^r11_$$key " signoff/pending; then \
+	    echo "r11 own check $$target: open, listed as r11_$$key in signoff/pending"; \
+	  else \
+	    echo "r11 own check $$target: FAIL"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# the except list of the frozen check, generated and committed
+.PHONY: r11-frozen-table
+r11-frozen-table: $(R11_DIR)/1_functional.odb
+	python3 eco/frozen_table.py --removed $(R11_DIR)/reports/removed_cells.tsv --edits $(R11_DIR)/edits.txt \
+		--out signoff/$(DESIGN)-r11.frozen.toml
