@@ -372,3 +372,167 @@ the change or record that answers it.
        and fails on any missing view made by another rule.
      - ``make views`` on the release run (29 files), and the manifest seen to
        fail on an empty IR folder (``runs/run_073dc07.rst``).
+
+Revision 1.1
+------------
+
+The revision 1.1 change was worked through as its plan is written: the counter
+clear in the interface and specification, the RTL patch, the cone patch, the
+ECO stages and the sign-off configuration with its ``[frozen]`` table. Cases
+that needed figures were run on the synthesized netlists of both revisions, as
+miters of single register cones given the ABC script of the ``equiv`` check,
+and on the patched register file and event counters in a short Icarus
+simulation. These scripts are in the build folder only.
+
+The reset cases of the interface agree with the RTL cycle by cycle: a read or
+SNAPSHOT in flight when ``rst_n`` falls, the first cycle after each reset,
+both resets together and power-up with both resets at their minimum length, in
+which the flag is set at the third or fourth ``reg_clk`` edge, inside the 40
+ns, so no counter read can return an unknown word. The held words keep their
+qualified crossing. The new flop joins a chain inside its own shift group, and
+the sweep removes only cells that fed the replaced register inputs. The rows
+below are the faults that a case shows, the serious ones first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - ``equiv`` compares the patched 1.0 database with a fresh synthesis of
+       the 1.1 RTL. Only the register file changed, but synthesis maps the
+       rest of the design anew: besides the 32 named ``reg_rdata`` inputs,
+       3,297 register inputs have cones of another structure in the two
+       netlists (buffers and drive strengths aside). The stage 1 syndrome
+       registers are the case of T7. In ``u_decoder0.syndrome_1[0]``, a
+       64-input XOR tree, only 4 of the 65 gate outputs have a counterpart in
+       the 1.0 cone. Given the check's own script (``&fraig -x`` and ``&sat -a
+       -z`` at 1,000 and then 50,000 conflicts), the miter of the two cones
+       stays undecided for syndrome bits 0 to 2 of decoder 0 and bits 0 and 1
+       of decoder 1, and bit 0 still at 200,000, while a copy with one input
+       inverted is found different at once. Bit 2 of decoder 1 and both parity
+       trees are proved. In ``equiv`` an undecided point fails, so the check
+       fails however correct the patch is.
+     - serious
+     - The synthesized netlist of the 1.1 configuration is the 1.0 synthesized
+       netlist with the same edits applied (copied cones, new flop, swept
+       gates), written by ``eco/cone_patch.py`` beside the edit list.
+       ``equiv`` then compares like structures, and ``rtl`` proves the
+       database against the 1.1 RTL, with the 16 XOR points of T7 on random
+       cycles as in 1.0. The fresh synthesis stays the source of the cones.
+     - Sign-off ``equiv`` with no undecided point, and ``rtl`` with the 16
+       points of T7 and no other on random cycles.
+   * - E2
+     - ``eco/route.tcl`` clears the wires of the touched nets only and runs
+       ``detailed_route`` with every other net on its 1.0 wires. That reroute
+       was tried on the database of the first pass (``run_35c3ce6``), where the
+       router took the old wires for obstacles of their own nets and stood at
+       1,031,456 violations at 30% of its first iteration. It ended clean only
+       with every signal wire cleared, which is what ``flow/eco_route.tcl``
+       does. The stage stops on its violation count. No stage extracts or
+       times the routed result either, so the rerouted leaf clock net of the
+       new flop and every new net are first timed at sign-off.
+     - serious
+     - Clear every signal wire and route from the guides as
+       ``flow/eco_route.tcl`` does. The final stage then extracts the routed
+       database and reports setup and hold in every mode at SS and FF, and a
+       further hold session runs where a path is under the margin, since the
+       1.0 slacks no longer stand once every wire is new.
+     - The route log (0 violations), the final stage's timing report, and
+       sign-off ``routing``, ``drc`` and the slack checks.
+   * - E3
+     - The revision document and the specification (Spare cells) place 75
+       spare groups after the functional cells, but no stage runs
+       ``eco/spares.tcl``. ``eco/functional.tcl`` never sources it, and
+       ``mk/r11.mk`` only hashes it into the functional stage's key, so ``make
+       r11`` builds the tapeout database without a spare cell, and the
+       revision's scan check then fails on "no spare flop in the database".
+       Run as a stage of its own between the existing ones, it writes no
+       touched list, so no later session marks its tie nets for routing.
+     - serious
+     - The functional session places the spares after its repair and before
+       its last legalization and global route, and adds their tie nets to the
+       touched nets. The hold sessions leave them FIRM and dont_touch as the
+       specification states.
+     - ``reports/spares.txt`` of the functional stage (993 cells, 97.3 um2),
+       ``eco/check_scan.tcl`` on the final database, and the frozen exceptions
+       of E4.
+   * - E4
+     - The frozen check counts a start cell that is removed as a placement
+       change and an added flop as a clock-tree change. The sweep removes the
+       1.0 cone of the ``reg_rdata`` inputs and ``counters_cleared`` joins a
+       ``reg_clk`` leaf, so ``placement`` and ``clock_tree`` need exceptions.
+       The configuration includes ``signoff/albiorix_ifec-r11.frozen.toml``,
+       which ``make r11-frozen-table`` writes from the functional stage's
+       reports of one run, but ``r11-signoff`` neither makes it nor compares
+       it with the run it judges. A list from another run fails both ways,
+       since a listed name that the run did not remove fails as well as an
+       unlisted removal. A trial of the functional stage on a placed 1.0
+       database swept 250 cells, two of them placement buffers, while the
+       routed database also carries the tree, route and ECO repair buffers, so
+       the two sweeps need not agree. The generator also leaves out the 18
+       spare flops, whose clock pins on a tie cell make them added clock-tree
+       sinks once E3 is fixed. The revision document's targets for cells added
+       and removed point to a Bounds section that does not exist, and no goal
+       holds moved cells at 0.
+     - serious
+     - ``r11-signoff`` makes the frozen table from the reports of the
+       functional stage of the same run and fails if it differs from the
+       committed copy. The generator adds ``spare_*_flop`` to the clock-tree
+       exceptions. The revision document gives the bounds, and goals hold
+       ``cells_moved`` at 0 and ``cells_removed`` to the swept count.
+     - Sign-off ``frozen``, with ``cells_added``, ``cells_removed``,
+       ``cells_resized`` and ``cells_moved`` in the run record.
+   * - E5
+     - A SNAPSHOT is written while the counters count. Its request rises at
+       ``reg_clk`` edge *E* and ``reg_rst_n`` falls a few ns later. The
+       request stays high until the reset takes it at *E* + 1, the clk side
+       copies the counts within three ``clk`` cycles, and the write is never
+       acknowledged. After the reset the first CORRECTED read returns the new
+       copy. In the simulation the last acknowledged SNAPSHOT held 0x5A and
+       the read after the reset returned 0x178. The specification (Counters)
+       says that ``reg_rst_n`` alone changes neither the flag nor the held
+       words, and the interface gives the last snapshot for a read after
+       ``reg_rst_n``. With the flag set the copy stays hidden and zero is
+       read, as stated.
+     - minor
+     - No RTL change, since the copy is whole and the clear is kept. The
+       interface adds a row for a SNAPSHOT in flight when ``reg_rst_n``
+       falls. The write is lost, and the held words take the copy if its
+       request had risen. The specification sentence says the same, and the
+       model follows it.
+     - A bench case with ``reg_rst_n`` falling in each of the first four
+       ``reg_clk`` cycles of a SNAPSHOT, with the flag set and with it
+       cleared.
+   * - E6
+     - The revision document says that the new logic is repaired with the 1.0
+       cells dont_touch. ``eco/functional.tcl`` never calls ``protect_start``,
+       so ``repair_design`` (5% slew margin), ``repair_timing -setup`` (margin
+       0) and ``-hold`` (4 ps) may size or buffer any 1.0 cell or net that the
+       session reads inside those margins, each hold session does the same for
+       hold, and ``settle_resized`` keeps such resizes in place. A 1.0 path
+       can then change with nothing that names it but the count of resized
+       cells. The stage table also names a read-path resize that no script
+       makes.
+     - minor
+     - Call ``protect_start`` before each repair and ``release_start`` after
+       it, in the functional and hold sessions, and drop the read-path resize
+       from the table.
+     - The stage logs (no start cell resized) and the frozen figure
+       ``cells_resized``.
+   * - E7
+     - ``counters_cleared`` goes into chain 2 after the nearest register-file
+       flop (``u_register_file.shadow[59]`` in the trial), so every bit behind
+       it moves by one position and, since SDFH has only QN, changes polarity.
+       The integration notes, which now describe 1.1, still give 9,349 chain
+       flops and do not say that the 1.0 scan patterns fail on chain 2.
+     - minor
+     - The integration notes give the 1.1 chain lengths from
+       ``build/r11/reports/scan_chains.csv`` and state that the scan patterns
+       are generated again for 1.1.
+     - ``make scan-flush`` on the 1.1 netlist with its chain table, among the
+       revision's own checks.
