@@ -310,15 +310,17 @@ Fields not listed read as zero. The settings registers (0x01 to 0x05) are
 shadow registers. Reads return the shadow value, which takes effect only
 after an APPLY. The counter registers return the values of the last SNAPSHOT.
 From the clk-domain reset until the first SNAPSHOT after it they read zero.
-``reg_rst_n`` alone leaves them as they are. STATUS bits 1 and 2 pass through
+``reg_rst_n`` alone leaves them as they are, except where it cuts off a
+SNAPSHOT (see Requests that meet). STATUS bits 1 and 2 pass through
 two-stage synchronizers and lag the clk domain by up to three ``reg_clk``
 cycles.
 
 The register port learns of a clk-domain reset through the synchronizer of
 STATUS bit 2. The reset is seen at the ``reg_clk`` edge at which that
 synchronizer's output rises, the second or third edge after ``rst_n`` falls.
-The counter clear and the hold on clk-side accesses both start at that edge,
-so the port never serves a counter read while the clear is changing. The held
+The hold on clk-side accesses starts at that edge and the clear at the next
+one, in a cycle in which no counter read can be served, so the port never
+serves a counter read while the clear is changing. The held
 counter words themselves are not reset, because the register port may be
 sampling them when ``rst_n`` falls. The clear is a flag on the reg side that
 selects zero for the four counter reads, is set while the reset is seen, and
@@ -366,6 +368,12 @@ Requests that meet
    * - a read in the first cycle after ``rst_n`` ends
      - a counter read is acknowledged once the reset is no longer seen, and
        returns zero. ID and the other reg-side registers are served as usual
+   * - a SNAPSHOT in flight when ``reg_rst_n`` falls
+     - the write is lost and never acknowledged. If its request had risen
+       (the first ``reg_clk`` edge that sampled the write), the clk side still
+       takes the copy, and the counter reads after the reset return that copy,
+       or zero while the clear is set. Otherwise the held words keep the last
+       snapshot
    * - a read in the first cycle after ``reg_rst_n`` ends
      - ignored until the reg_clk reset synchronizer has released. A counter
        read then returns the last snapshot, or zero if the clk domain was

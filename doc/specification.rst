@@ -457,7 +457,9 @@ qualified crossing. The clear is applied on the reg_clk side instead. A flag
 with no reset is set in every ``reg_clk`` cycle in which the synchronized clk
 reset state reads high, and is removed by the edge that acknowledges a
 SNAPSHOT. While it is set, the counter reads return zero. ``reg_rst_n`` alone
-changes neither the flag nor the held words. The flag starts at the same edge
+leaves the flag as it is. It changes the held words only where a SNAPSHOT was
+in flight: once its request has risen, the clk side takes the copy although the
+write is lost with the reset. The flag starts at the same edge
 that stops the acknowledge of clk-side accesses, so no counter read can be
 served with the flag changing under it. The interface document gives the
 outcome of each request that meets the clear.
