@@ -6,6 +6,26 @@ from the receive DSP, the data output to the transmit precoder, the register
 port and the test pins. Every data pin is synchronous to ``clk``, and every
 register pin to ``reg_clk``.
 
+Revision 1.1 differs from release 1.0 only at the register port. Ports, pins
+and timing budgets are those of 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0
+     - 1.1
+   * - ID (0x00)
+     - 0x1FEC0100
+     - 0x1FEC0101, with the fields given in the register table
+   * - CORRECTED, UNCORRECTABLE, INJECTED, FRAMING (0x10 to 0x13) from
+       ``rst_n`` until the first SNAPSHOT after it
+     - undefined
+     - zero
+   * - requests that meet the counter clear
+     - 
+     - rows added to Requests that meet
+
 Ports
 -----
 

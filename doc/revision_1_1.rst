@@ -54,9 +54,17 @@ rebuilds the 1.0 database. Every change of revision 1.1 is a patch in
      - the bench reads the vectors of the copy and checks the new cases
 
 The copy is synthesized as it stands with the 1.0 synthesis settings
-(``make r11-synth``). That netlist is the synthesized netlist of the 1.1
-sign-off configuration, so the equivalence check compares the 1.1 database
-with it.
+(``make r11-synth``). Its cones are the ones that the ECO copies, and the
+sign-off bench runs on it once as a record. Flat synthesis maps the whole
+design again, and it brackets the XOR trees of the untouched decoder and
+encoder differently from 1.0. Equivalence of the patched database against
+this netlist therefore left 20 registers undecided (syndrome, parity and
+encoder bits), and in ``equiv`` an undecided point fails. The 1.1
+configuration compares the database instead with the 1.0 netlist under the
+same edits, which ``eco/cone_patch.py`` writes as
+``build/r11/patched_synth.v``. ``equiv`` then proves the layout against it,
+and ``rtl`` compares the layout with the patched RTL, with the XOR points
+resting on random cycles as in 1.0.
 
 Functional patch
 ----------------
@@ -97,8 +105,9 @@ ECO stages
      - ``eco/functional.tcl``
      - fill removed, cones created and joined, dead logic swept, new cells
        placed and legalized with every 1.0 cell locked, the new flop put in a
-       scan chain, repair of the new logic with the 1.0 cells dont_touch, the
-       read-path resize of the review, spare cells
+       scan chain, repair of the new logic, the split load of the slow read
+       path, spare cells (``eco/spares.tcl``), global route of every touched
+       net
    * - hold
      - ``eco/hold_mode.tcl``
      - hold repair of what changed in shift, capture and bist, one session a

@@ -13,7 +13,28 @@ holds the injection settings and the event counters.
 
 The block is one flat ASAP7 partition with twelve ``fakeregfile_128x64``
 two-port macros. Ports, registers and the register protocol are given in the
-interface document (Albiorix-IFEC interface).
+interface document (Albiorix-IFEC interface). This text describes revision
+1.1, which is made from release 1.0 by an ECO on its routed database
+(Albiorix-IFEC revision 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0
+     - 1.1
+   * - ID register
+     - 0x1FEC0100
+     - 0x1FEC0101
+   * - counter registers from ``rst_n`` to the first SNAPSHOT after it
+     - undefined
+     - zero (Counters)
+   * - spare cells
+     - none
+     - spare groups over the standard-cell area (Spare cells)
+   * - scan chain 2
+     - 1.0 length
+     - one flop longer, with the counter clear flag (Clocking)
 
 Data path
 ---------

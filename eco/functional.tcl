@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source eco/common.tcl
+set net_index 0
 set r11_dir $::env(R11_DIR)
 set report_dir $r11_dir/reports
 file mkdir $report_dir
@@ -134,9 +135,59 @@ if {![info exists ::env(R11_TRIAL)]} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
 settle_resized $start
+
+# The worst func path of 1.0 at SS spends most of its time in one OR3 whose
+# input A sits with about 50 other loads on the net of a BUFx12f, so its
+# input slew, not its own drive, makes it slow. A buffer from the net ahead of
+# that BUFx12f gives the gate a net of its own, without moving a start cell.
+set slow_gate [$block findInst $::env(R11_SLOW_GATE)]
+# report_checks -through does not end on this design, so the worst paths of
+# the whole design are reported, which hold this one
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 1 \
+  > $report_dir/r11_read_path_before.rpt
+set slow_pin [$slow_gate findITerm A]
+set crowded_net [$slow_pin getNet]
+set crowded_driver [[$crowded_net getFirstOutput] getInst]
+set feed_net [[$crowded_driver findITerm A] getNet]
+puts "r11: $::env(R11_SLOW_GATE)/A shares [$crowded_net getName] ([llength [$crowded_net getITerms]] pins) behind [$crowded_driver getName], fed by [$feed_net getName]"
+set split [odb::dbInst_create $block [$db findMaster $::env(R11_SPLIT_BUFFER)] r11_split_buffer]
+set split_net [odb::dbNet_create $block r11_split_net]
+[$split findITerm A] connect $feed_net
+[$split findITerm Y] connect $split_net
+$slow_pin disconnect
+$slow_pin connect $split_net
+lassign [$slow_gate getLocation] slow_x slow_y
+$split setLocation $slow_x $slow_y
+$split setPlacementStatus PLACED
+foreach net [list $crowded_net $feed_net $split_net] {
+  dict set touched_nets [$net getName] 1
+}
+
 mark_new_cells $before_repair
 legalize_new $start
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 1 \
+  > $report_dir/r11_read_path_after.rpt
 report_state "after repair"
+
+# spare groups in the gaps that are left; their tie nets are routed with the rest
+set ::r11_session 1
+set r11_start $start
+set r11_report_dir $report_dir
+source eco/spares.tcl
+set start $r11_start
+set report_dir $r11_report_dir
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched_nets [$net getName] 1
+      }
+    }
+  }
+}
+check_placement
+check_start $start
 
 clear_touched_wires
 global_route -end_incremental -congestion_report_file $report_dir/r11_func_congestion.rpt

@@ -1,9 +1,12 @@
-source flow/setup.tcl
-read_db $::env(FROM_DB)
-read_views
+# Alone, from FROM_DB to TO_DB; or sourced by the ECO's functional session
+# (eco/functional.tcl), which holds the database and its report folder.
+if {![info exists ::r11_session]} {
+  source flow/setup.tcl
+  read_db $::env(FROM_DB)
+  read_views
+  set report_dir [file dirname $::env(TO_DB)]/reports
+}
 source flow/edit.tcl
-
-set report_dir [file dirname $::env(TO_DB)]/reports
 file mkdir $report_dir
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -519,4 +522,6 @@ if {$share > 1.0} {
   error [format "spares: %.2f%% of the cell area, above 1%%" $share]
 }
 
-write_db $::env(TO_DB)
+if {![info exists ::r11_session]} {
+  write_db $::env(TO_DB)
+}

@@ -36,8 +36,12 @@ $(R11_DIR)/synth.key: $(R11_SRC)/ready FORCE
 	@{ sha256sum $(R11_SRC)/rtl/*.sv flow/config.mk $(CONSTRAINTS) eco/design.json; echo '$(DONT_USE_CELLS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The patched RTL is synthesized as it stands, with the 1.0 settings. This
-# netlist is what equivalence compares the ECO database with.
+# The patched RTL is synthesized as it stands, with the 1.0 settings. Its
+# cones are what the ECO copies. Synthesis brackets the XOR trees of the
+# untouched decoder and encoder differently from 1.0, and equivalence leaves
+# 20 of them undecided against this netlist, so sign-off compares the ECO
+# database with the 1.0 netlist under the same edits (patched_synth.v), and
+# the rtl check compares it with the patched RTL.
 $(R11_DIR)/1_synth.v: $(R11_DIR)/synth.key
 	rm -rf $(R11_DIR)/orfs
 	$(R11_ORFS) do-yosys-canonicalize do-yosys > $(R11_LOGS)/1_synth.log 2>&1 || { tail -40 $(R11_LOGS)/1_synth.log; exit 1; }
@@ -56,7 +60,11 @@ R11_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
 	$(KIT_MACRO_LIB)
 R11_HOLD_MARGIN ?= 4
-R11_ENV = R11_DIR=$(R11_DIR) START_DB=$(BUILD_DIR)/final.odb START_DIR=$(BUILD_DIR) HOLD_MARGIN=$(R11_HOLD_MARGIN)
+# the OR3 of the worst 1.0 func path and the buffer that gives it a net of its own
+R11_SLOW_GATE = _115384_
+R11_SPLIT_BUFFER = BUFx4f_ASAP7_75t_SL
+R11_ENV = R11_DIR=$(R11_DIR) START_DB=$(BUILD_DIR)/final.odb START_DIR=$(BUILD_DIR) HOLD_MARGIN=$(R11_HOLD_MARGIN) \
+	R11_SLOW_GATE=$(R11_SLOW_GATE) R11_SPLIT_BUFFER=$(R11_SPLIT_BUFFER)
 R11_SCRIPTS = flow/setup.tcl eco/common.tcl
 
 .PHONY: r11-edits r11-functional r11-hold r11-route r11
@@ -75,11 +83,12 @@ $(R11_DIR)/edits.txt: $(R11_DIR)/edits.key
 	DB=$(BUILD_DIR)/final.odb DUMP=$(R11_DIR)/start_nets.tsv $(OPENROAD) eco/netlist_dump.tcl > $(R11_LOGS)/edits_dump.log 2>&1 \
 		|| { tail -20 $(R11_LOGS)/edits_dump.log; exit 1; }
 	python3 eco/cone_patch.py --registers $(R11_REGISTERS) --old $(BUILD_DIR)/1_synth.v --new $(R11_DIR)/1_synth.v \
-		--dump $(R11_DIR)/start_nets.tsv --liberty $(R11_LIBERTY) --edits $@.new --summary $(R11_DIR)/edits_summary.txt
+		--dump $(R11_DIR)/start_nets.tsv --liberty $(R11_LIBERTY) --edits $@.new --summary $(R11_DIR)/edits_summary.txt \
+		--patched-netlist $(R11_DIR)/patched_synth.v
 	mv $@.new $@
 
 $(R11_DIR)/functional.key: $(R11_DIR)/edits.txt FORCE
-	$(call stage_key,$< $(R11_SCRIPTS) eco/functional.tcl eco/spares.tcl $(CONSTRAINTS),$(DONT_USE_CELLS) $(R11_HOLD_MARGIN))
+	$(call stage_key,$< $(R11_SCRIPTS) eco/functional.tcl eco/spares.tcl $(CONSTRAINTS),$(DONT_USE_CELLS) $(R11_HOLD_MARGIN) $(R11_SLOW_GATE) $(R11_SPLIT_BUFFER))
 
 $(R11_DIR)/1_functional.odb: $(R11_DIR)/functional.key
 	$(R11_ENV) TO_STAGE=1_functional $(OPENROAD) eco/functional.tcl > $(R11_LOGS)/1_functional.log 2>&1 \
@@ -120,7 +129,8 @@ $(R11_DIR)/final.gds: $(R11_DIR)/final.key
 R11_SIGNOFF_OUT = build/signoff/$(DESIGN)-r11
 R11_OWN = DB=$(abspath $(R11_DIR))/final.odb REPORT_DIR=$(R11_DIR)/reports/own NETLIST=$(R11_DIR)/final.v \
 	CHAINS=$(R11_DIR)/reports/scan_chains.csv SIMS_DIR=$(R11_DIR)/sims BROKEN_DIR=$(R11_DIR)/broken
-R11_OWN_CHECKS = $(OWN_CHECKS) r11-check-scan:scan_check
+R11_OWN_CHECKS = $(OWN_CHECKS) r11-check-scan:scan_check r11-frozen-table-check:frozen_table \
+	r11-frozen-table-check-broken:frozen_table
 
 .PHONY: r11-signoff r11-check-scan
 
@@ -143,8 +153,80 @@ r11-signoff: views-power r11
 	done; \
 	exit $$failed
 
-# the except list of the frozen check, generated and committed
-.PHONY: r11-frozen-table
+# The except list of the frozen check is generated and committed. The check
+# makes it again from the judged run and fails on any difference, so that
+# the list names exactly the changes of that run.
+R11_FROZEN_TABLE ?= signoff/$(DESIGN)-r11.frozen.toml
+.PHONY: r11-frozen-table r11-frozen-table-check r11-frozen-table-check-broken
 r11-frozen-table: $(R11_DIR)/1_functional.odb
 	python3 eco/frozen_table.py --removed $(R11_DIR)/reports/removed_cells.tsv --edits $(R11_DIR)/edits.txt \
 		--out signoff/$(DESIGN)-r11.frozen.toml
+
+r11-frozen-table-check:
+	@test -f $(R11_DIR)/reports/removed_cells.tsv || { echo "FROZEN TABLE FAIL (no $(R11_DIR)/reports/removed_cells.tsv)"; exit 1; }
+	@python3 eco/frozen_table.py --removed $(R11_DIR)/reports/removed_cells.tsv --edits $(R11_DIR)/edits.txt \
+		--out $(R11_DIR)/reports/frozen.toml
+	@if diff -u $(R11_FROZEN_TABLE) $(R11_DIR)/reports/frozen.toml; then \
+	  echo "FROZEN TABLE PASS ($(R11_FROZEN_TABLE) names exactly the changes of $(R11_DIR))"; \
+	else \
+	  echo "FROZEN TABLE FAIL ($(R11_FROZEN_TABLE) differs from the table of $(R11_DIR), see the diff)"; exit 1; \
+	fi
+
+# a copy of the table with one removed cell left out must fail
+r11-frozen-table-check-broken:
+	@mkdir -p $(R11_DIR)/broken
+	python3 tests/cases/frozen_table_short.py signoff/$(DESIGN)-r11.frozen.toml $(R11_DIR)/broken/frozen.toml
+	@if $(MAKE) --no-print-directory r11-frozen-table-check R11_FROZEN_TABLE=$(R11_DIR)/broken/frozen.toml; then \
+	  echo "FROZEN TABLE BROKEN FAIL (the short table passed)"; exit 1; \
+	else \
+	  echo "FROZEN TABLE BROKEN PASS (the table without one removed cell fails)"; \
+	fi
+
+# Hand-off views of revision 1.1: the 1.0 rules on the ECO database, with the
+# workload activity and ir output of the 1.1 sign-off run
+R11_HANDOFF = $(R11_DIR)/handoff
+R11_RUN ?= r11_$(shell git rev-parse --short HEAD)
+R11_VIEWS = BUILD_DIR=$(R11_DIR) HANDOFF_DIR=$(R11_HANDOFF) RUN=$(R11_RUN) SIGNOFF_OUT=$(R11_SIGNOFF_OUT) \
+	SIGNOFF_CONFIG=$(R11_CONFIG) PIN_LIST=$(R11_DIR)/final.def DB=$(R11_DIR)/final.odb \
+	REPORT_DIR=$(R11_HANDOFF)/work/reports IR_DIR=$(R11_HANDOFF)/work/ir IR_MAPS_DIR=$(R11_HANDOFF)/work/ir \
+	IR_RUN=$(R11_RUN)
+
+.PHONY: r11-views r11-views-compare r11-views-compare-broken
+
+# The shift IR report and map read the bump points from BUILD_DIR/power_sources.toml,
+# and the ECO keeps the 1.0 grid, so the 1.0 file is linked there. The
+# comparison below holds the M8 and M9 straps of the 1.1 abstract to 1.0.
+r11-views:
+	@test -f $(R11_DIR)/final.odb || { echo "r11-views: no $(R11_DIR)/final.odb, run 'make r11' first"; exit 1; }
+	@test -f $(BUILD_DIR)/power_sources.toml || { echo "r11-views: no $(BUILD_DIR)/power_sources.toml, run 'make power-sources' first"; exit 1; }
+	ln -sfn $(abspath $(BUILD_DIR))/power_sources.toml $(R11_DIR)/power_sources.toml
+	$(MAKE) --no-print-directory views $(R11_VIEWS)
+
+# the top level keeps the 1.0 abstract and pin table
+r11-views-compare:
+	python3 eco/views_compare.py --abstract $(HANDOFF_DIR)/$(DESIGN).lef $(R11_HANDOFF)/$(DESIGN).lef \
+		--pins $(HANDOFF_DIR)/pins.csv $(R11_HANDOFF)/pins.csv
+
+# the comparison on a copy of the 1.1 abstract with in_hard[0] one track
+# south, which must fail on that pin alone
+R11_VIEWS_BROKEN = $(R11_HANDOFF)/broken
+r11-views-compare-broken:
+	@mkdir -p $(R11_VIEWS_BROKEN)
+	python3 tests/cases/lef_moved_pin.py $(R11_HANDOFF)/$(DESIGN).lef $(R11_VIEWS_BROKEN)/$(DESIGN).lef
+	@status=0; \
+	python3 eco/views_compare.py --abstract $(HANDOFF_DIR)/$(DESIGN).lef $(R11_VIEWS_BROKEN)/$(DESIGN).lef \
+		--pins $(HANDOFF_DIR)/pins.csv $(R11_HANDOFF)/pins.csv > $(R11_VIEWS_BROKEN)/compare.log 2>&1 || status=$$?; \
+	cat $(R11_VIEWS_BROKEN)/compare.log; \
+	if [ $$status -ne 0 ] && [ $$(grep -c '^DIFF\|^ERROR' $(R11_VIEWS_BROKEN)/compare.log) -eq 1 ] \
+	  && grep -q '^DIFF abstract pin in_hard\[0\]:' $(R11_VIEWS_BROKEN)/compare.log; then \
+	  echo "VIEWS COMPARE BROKEN PASS (the comparison fails on the moved pin alone)"; \
+	else \
+	  echo "VIEWS COMPARE BROKEN FAIL (the comparison did not fail on the moved pin alone)"; exit 1; \
+	fi
+
+# The 1.0 bench on the ECO's final netlist, once for the run record: it must
+# fail only where revision 1.1 changes the register map.
+.PHONY: r11-bench-1v0
+r11-bench-1v0: views-power
+	signoff run $(SIGNOFF_CONFIG) --only gatesim -D odb=$(R11_DIR)/final.odb -j $(SIGNOFF_CORES) \
+		--out build/signoff/r11-bench-1v0 || true
