@@ -363,8 +363,8 @@ foreach group $groups {
     lappend excused "tile [join [tile_of $x $y] ,] has no free row space for a group"
     continue
   }
-  set tie_low [new_net spare_${name}_tie_low]
-  set tie_high [new_net spare_${name}_tie_high]
+  set tie_low [new_net spare_${name}_low]
+  set tie_high [new_net spare_${name}_high]
   [[dict get $insts tie_low] findITerm L] connect $tie_low
   [[dict get $insts tie_high] findITerm H] connect $tie_high
   dict for {function inst} $insts {
