@@ -120,18 +120,19 @@ legalize_new $start
 
 
 # repair of the new logic
-# The margins stay below the 1.0 slacks (func setup +3.3 ps at SS, hold +7.4
-# ps at FF), so that the resizer works on the new paths and leaves the old
-# ones. A 1.0 cell that it resizes keeps its place, or its old size where the
-# new one would overlap a neighbour.
+# The new paths run on reg_clk or within the one-period bound of a crossing,
+# so they need no setup repair. Slew and hold are repaired with no slew
+# margin and a hold margin below the 1.0 hold slack (+7.3 ps at FF), so that
+# the resizer leaves the 1.0 paths as they are. A 1.0 cell that it resizes
+# keeps its place, or its old size where the new one would overlap a
+# neighbour.
 if {[info exists ::env(R11_TRIAL)]} {
   estimate_parasitics -placement
 }
 report_state "after the edits"
 set before_repair [cell_names]
-repair_design -slew_margin 5
+repair_design
 if {![info exists ::env(R11_TRIAL)]} {
-  repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
 settle_resized $start

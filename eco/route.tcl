@@ -12,6 +12,20 @@ set start [read_start_snapshot $report_dir/start_cells.tsv]
 set touched_nets [read_touched $report_dir/touched_nets.txt]
 clear_touched_wires
 
+# Every net keeps the guides of its last global route, and the router
+# reroutes each net that has guides, taking the old wires for obstacles of
+# their own nets. The untouched nets lose their guides and keep their wires,
+# so that only the touched nets are routed.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched_nets [$net getName]]} {
+    continue
+  }
+  $net clearGuides
+  incr kept
+}
+puts "r11 route: $kept nets keep their wires, [dict size $touched_nets] are routed again"
+
 # fill as in 1.0, ahead of the router
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect

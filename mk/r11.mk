@@ -97,13 +97,14 @@ $(R11_DIR)/1_functional.odb: $(R11_DIR)/functional.key
 $(R11_DIR)/hold.key: $(R11_DIR)/1_functional.odb FORCE
 	$(call stage_key,$< $(R11_SCRIPTS) eco/hold_mode.tcl $(ALL_CONSTRAINTS),$(DONT_USE_CELLS) $(R11_HOLD_MARGIN))
 
+# Hold in the test modes, one session a mode. bist runs the func clocks with
+# the BIST muxes selected, which the new reg_clk logic does not pass through,
+# so its hold is that of func and is left to sign-off.
 $(R11_DIR)/2_hold.odb: $(R11_DIR)/hold.key
 	$(R11_ENV) MODE=shift FROM_STAGE=1_functional TO_STAGE=2_1_shift $(OPENROAD) eco/hold_mode.tcl > $(R11_LOGS)/2_1_shift.log 2>&1 \
 		|| { tail -40 $(R11_LOGS)/2_1_shift.log; exit 1; }
-	$(R11_ENV) MODE=capture FROM_STAGE=2_1_shift TO_STAGE=2_2_capture $(OPENROAD) eco/hold_mode.tcl > $(R11_LOGS)/2_2_capture.log 2>&1 \
+	$(R11_ENV) MODE=capture FROM_STAGE=2_1_shift TO_STAGE=2_hold $(OPENROAD) eco/hold_mode.tcl > $(R11_LOGS)/2_2_capture.log 2>&1 \
 		|| { tail -40 $(R11_LOGS)/2_2_capture.log; exit 1; }
-	$(R11_ENV) MODE=bist FROM_STAGE=2_2_capture TO_STAGE=2_hold $(OPENROAD) eco/hold_mode.tcl > $(R11_LOGS)/2_3_bist.log 2>&1 \
-		|| { tail -40 $(R11_LOGS)/2_3_bist.log; exit 1; }
 
 $(R11_DIR)/route.key: $(R11_DIR)/2_hold.odb FORCE
 	$(call stage_key,$< $(R11_SCRIPTS) eco/route.tcl)
