@@ -30,6 +30,16 @@ report_state "$mode before"
 
 set start [read_start_snapshot $report_dir/start_cells.tsv]
 set touched_nets [read_touched $report_dir/touched_nets.txt]
+
+# With every hold path above the margin there is nothing to repair, and the
+# database goes on as it is.
+set worst_hold [sta::worst_slack -min]
+if {$worst_hold >= $::env(HOLD_MARGIN)} {
+  puts [format "r11 %s: worst hold slack %.1f ps, above the %s ps margin, nothing to repair" $mode $worst_hold $::env(HOLD_MARGIN)]
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/r11_${mode}_hold.rpt
+  write_db $r11_dir/$::env(TO_STAGE).odb
+  exit
+}
 global_route -start_incremental
 
 # Only the new paths miss hold here, since the margin stays below the 1.0
