@@ -1,0 +1,112 @@
+Revision 1.1 ECO: method trials and first build
+=================================================
+
+The 1.0 database was rebuilt from synthesis with ``make final THREADS=12``
+at commit 3e560b9, whose flow inputs equal those of release 1.0 (commit
+073dc07), into an empty ``build/``. The revision 1.1 stages were tried on
+copies of its intermediate databases while it ran, and then run on its final
+database.
+
+Cone patch
+----------
+
+``eco/cone_patch.py`` compared the 1.0 synthesized netlist with the patched
+RTL's own synthesis (``make r11-synth``, 8 minutes 38 seconds at two
+threads). A first form took as changed every register whose input cone had
+another structure. It named 3,329 register inputs, since flat synthesis maps
+the whole design again, and even inside the register file the 84 shadow and
+84 applied-settings bits came out changed. Simulation of both netlists on
+512 random words then named no register at all, because the read-data
+inputs hold an address decode with request and acknowledge, which is true on
+about one word in several thousand. The changed registers are therefore named
+from the RTL change (the 32 ``reg_rdata`` bits and the new flag), the
+simulation on 4,096 words checks that no other register input differs, and
+cones are copied down to old nets of the same structure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - changed register inputs
+     - 32, and 1 new register
+   * - gates copied from the new netlist
+     - 259 (synthesis buffers left to repair)
+   * - old nets joined
+     - 12
+   * - old synthesized gates left without a load
+     - 274
+
+A first patched netlist left out a gate whose output the copy joins (the
+dead-gate count ignored the joined nets). Simulating the patched netlist
+against the fresh synthesis found it on ``reg_rdata[1]`` and ``reg_rdata[9]``,
+and with the joined nets kept the two agree on all 20,531 register and macro
+inputs.
+
+Equivalence
+-----------
+
+The functional stage ran on the clock-tree database of the 1.0 rebuild
+(``6_3_tree_repaired.odb``, a trial without extraction), and
+``signoff run --only equiv`` compared it with the fresh synthesis:
+
+::
+
+    fail registers: 2 of 9354 registers' next states differ from the synthesised netlist: u_register_file.bist_status_fail, u_register_file.u_sync_bist_done.capture
+    undecided registers u_decoder0.syndrome_1[0]
+    ...
+    undecided registers u_output_stage.out_data[255]
+
+Twenty registers stayed undecided: syndrome and parity bits of both
+decoders' first stage, one reliability bit and the check bits of
+``out_data``. The two BIST differences come from the trial database, which
+predates the final stage's renaming of the ``bist_done`` and ``bist_fail``
+port nets. Against the 1.0 netlist with the same edits
+(``patched_synth.v``) the undecided points were gone, and only the two BIST
+lines of the trial remained. The 1.1 configuration compares with that
+netlist (design review, E1).
+
+Frozen table
+------------
+
+On the same trial, ``signoff run --only frozen`` failed on the changes that
+the plan makes, and printed them by name::
+
+    fail placement: 250 changes: _099683_ (removed), _099686_ (removed), ...
+    fail clock_tree: 1 changes: u_register_file.counters_cleared$_SDFFE_PP1P_ (added)
+
+With the spares placed, the 18 spare flops were added clock-tree sinks as
+well. The written netlist then also had a spare tie cell and a net of one
+name, which Yosys refused. With the tie nets renamed and the table made by
+``eco/frozen_table.py``, the check passed (``cells_added=1260
+cells_removed=250 cells_moved=0``).
+
+Routing
+-------
+
+A reroute that keeps the old wires had stood at a million violations in
+1.0 (``run_35c3ce6``). The router reroutes every net that has guides, and
+every net keeps the guides of its last global route. On a copy of the routed
+1.0 database (``7_route.odb``) two buffers were inserted, the six touched nets
+lost their wires and were routed globally, and every other net lost its
+guides. The router then assigned tracks to those nets alone (20 vertical and
+16 horizontal wires) and stood at 0 violations at 10% of its first iteration,
+after 8 minutes 14 seconds at three threads. The trial was stopped there to
+free the cores. The route stage works this way.
+
+Spare cells
+-----------
+
+The spare stage in the functional session placed 993 cells in 75 groups,
+97.32 um2 or 0.94% of the 10,363 um2 of cells before it, with at least one
+group in every 48 um tile (``reports/spares.txt``).
+
+Read path
+---------
+
+The worst func path of 1.0 at SS runs through ``_115384_``, an OR3 whose
+input A shares ``net9315`` with 50 other loads behind the BUFx12f
+``place9316``. The gate drives one load of 0.5 fF, so its 127.4 ps come from
+the slow edge on that crowded net, not from its own drive, and a larger OR3
+would only add load to the same net. The functional stage gives the gate a
+net of its own, driven by a BUFx4f from the net ahead of ``place9316``.
