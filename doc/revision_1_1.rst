@@ -152,14 +152,58 @@ database in its ``[frozen]`` table. Its targets are:
      - 0
      - every 1.0 cell is locked in every legalization
    * - cells added
-     - see Bounds
-     - copied gates, the new flop, repair and hold buffers, spare cells
+     - at most 1,434
+     - Bounds
    * - cells removed
-     - see Bounds
-     - the 1.0 cone of the replaced register inputs
+     - at most 343
+     - Bounds
    * - func setup at SS
      - at least +3.3 ps
      - the 1.0 figure
    * - every other limit and own check
      - as for 1.0
      -
+
+Bounds
+------
+
+The bounds on the cells that the ECO adds and removes were set from the
+patch's resynthesis and the spare plan before the run on the 1.0 database,
+and stand as goals of the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Cells
+     - Source
+   * - gates copied from the resynthesis
+     - 259
+     - ``edits_summary.txt`` of ``eco/cone_patch.py``
+   * - new register
+     - 1
+     - the RTL patch
+   * - repair of the copy
+     - 130
+     - half of the copied gates, since the copy is unbuffered and one decode
+       net feeds all 32 read bits
+   * - split load of the read path
+     - 1
+     - review of 1.0
+   * - hold buffers in the test modes
+     - 50
+     - the new chain hop and the new reg_clk paths
+   * - spare cells
+     - 993
+     - the spare plan as the functional stage placed it on the trial
+       database: 75 groups with their tie cells
+   * - cells added
+     - 1,434
+     - sum
+   * - cells removed
+     - 343
+     - 1.25 times the 274 gates of the 1.0 synthesized netlist that fed only
+       the replaced inputs, for the repair buffers that 1.0 added on them
+   * - start cells moved
+     - 0
+     - every legalization locks them
