@@ -515,7 +515,11 @@ below are the faults that a case shows, the serious ones first.
        falls. The write is lost, and the held words take the copy if its
        request had risen. The specification sentence says the same, and the
        model follows it. Done in the interface and specification. The model
-       and the bench case are not written yet.
+       and the bench case are written. With the flag set and ``reg_rst_n``
+       falling in the cycle at whose end the write would be acknowledged, the
+       RTL still removes the flag at that edge and the reads return the copy,
+       so the case is not in the bench yet (run record r11_bench, SNAPSHOT
+       cut by ``reg_rst_n``).
      - A bench case with ``reg_rst_n`` falling in each of the first four
        ``reg_clk`` cycles of a SNAPSHOT, with the flag set and with it
        cleared.

@@ -239,6 +239,72 @@ an ID read (24 in each reset run, 1 or 2 in the others), so the output
 streams, latency, settings, APPLY_CODEWORD, STATUS, BIST and the 1.0 counter
 checks all still pass on the 1.0 RTL.
 
+SNAPSHOT cut by ``reg_rst_n``
+-----------------------------
+
+The case ``snapshot_in_flight_at_reg_rst_n`` was written for the interface
+row "a SNAPSHOT in flight when ``reg_rst_n`` falls" and the Counters section
+of the specification, at the end of ``reset_reg``, and run once on the
+revision 1.1 RTL. It fails there, so its model and bench changes are not in
+``eco/model.patch`` and ``eco/testbench.patch``.
+
+``reg_rst_n`` (40 ns) falls 5 ns into each of the first four ``reg_clk``
+cycles of a SNAPSHOT write. Cycle 0 is the cycle in which the write is
+driven, so the request has risen from cycle 1 on. Sixteen soft beats ahead
+of each write move the corrected and uncorrectable counts past the last
+copy. The four falls are made once with the clear set (``rst_n`` before, no
+SNAPSHOT after it) and once with it cleared (a SNAPSHOT of settled counts
+before). The counter reads after the reset expect the last snapshot for a
+fall in cycle 0, the copy of the cut write from cycle 1 on, and zero while
+the clear is set. The documents do not give the acknowledge cycle of a
+SNAPSHOT, so in cycles 2 and 3 its ``reg_ack`` may have risen before the
+fall. The reads then take the acknowledged outcome where the bench saw that
+``reg_ack`` and the lost one where it did not. In the model a cut write
+changes the held words but never ends the clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fall in cycle
+     - Clear set
+     - Clear cleared
+   * - 0
+     - 0, pass
+     - 0x34 (last snapshot), pass
+   * - 1
+     - 0, pass
+     - 0x7B (copy), pass
+   * - 2
+     - 0 (lost), pass
+     - 0xAB (copy), pass
+   * - 3
+     - 0 (lost), fail with 0x1A
+     - 0xD5 (copy), pass
+
+The values are CORRECTED. ``signoff run`` (``--only lock,design,bench -j
+2``) passed 15 of 16 bench items, with 6.59 s of simulation for the twelve
+runs. ``reset_reg`` failed on these lines alone::
+
+  cut: read of 10 after a SNAPSHOT issued in reg_clk cycle 4390 with reg_rst_n falling in its cycle 3, lost: expected 00000000
+  MISMATCH edge 46794 (44034000 ps): read of 10 after a SNAPSHOT cut by reg_rst_n (lost) expected 00000000 observed 0000001a
+  MISMATCH edge 46816 (44054000 ps): read of 11 after a SNAPSHOT cut by reg_rst_n (lost) expected 00000000 observed 00000006
+  case snapshot_in_flight_at_reg_rst_n: edges 42628 to 52408, 68 register accesses, 2 mismatches, FAIL
+
+The synchronized acknowledge of the write arrives in cycle 3, so
+``snapshot_landed`` is high at the edge that ends it. The reg_clk flops
+have a synchronous reset, so that edge clears ``snapshot_request`` and holds
+``reg_ack`` low, but ``counters_cleared``, which has no reset, is removed by
+``snapshot_landed`` at the same edge. The write is never acknowledged, yet
+the clear ends, and the reads return the copy where the documents give zero.
+For a fall in cycles 1 and 2 the request is reset before the acknowledge
+arrives, and the clear stays.
+
+Either the clear must end only outside the reg_clk reset (a change to
+``eco/register_file.patch`` and to the ECO cone of ``counters_cleared``), or
+the interface and specification must give the copy for a write whose copy
+has landed at the first edge of the reset. The case stays out of the bench
+until one of them is made.
+
 Open points
 -----------
 
