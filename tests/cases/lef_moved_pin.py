@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Copy of an abstract with in_hard[0] one M4 track (48 nm) south, onto the
 free track between it and in_rel[0]."""
+import os
 import re
 import sys
 
 source, copy = sys.argv[1:3]
+if not os.path.isfile(source):
+    sys.exit(f'lef_moved_pin: no abstract {source}')
 text = open(source).read()
 block = re.search(r'^  PIN in_hard\[0\]\n.*?^  END in_hard\[0\]\n', text, re.M | re.S)
 if not block:
