@@ -510,19 +510,18 @@ below are the faults that a case shows, the serious ones first.
        ``reg_rst_n``. With the flag set the copy stays hidden and zero is
        read, as stated.
      - minor
-     - No RTL change, since the copy is whole and the clear is kept. The
-       interface adds a row for a SNAPSHOT in flight when ``reg_rst_n``
+     - The interface adds a row for a SNAPSHOT in flight when ``reg_rst_n``
        falls. The write is lost, and the held words take the copy if its
        request had risen. The specification sentence says the same, and the
-       model follows it. Done in the interface and specification. The model
-       and the bench case are written. With the flag set and ``reg_rst_n``
-       falling in the cycle at whose end the write would be acknowledged, the
-       RTL still removes the flag at that edge and the reads return the copy,
-       so the case is not in the bench yet (run record r11_bench, SNAPSHOT
-       cut by ``reg_rst_n``).
-     - A bench case with ``reg_rst_n`` falling in each of the first four
-       ``reg_clk`` cycles of a SNAPSHOT, with the flag set and with it
-       cleared.
+       model follows it. The bench case then showed that the RTL removed the
+       flag at the edge where ``reg_rst_n`` cut the write in the cycle of its
+       acknowledge, so that the reads returned the copy. The RTL patch now
+       ends the clear only at the edge that acknowledges the write
+       (``rst_n && accept && snapshot_write``), as the documents state.
+     - Case ``snapshot_in_flight_at_reg_rst_n`` of run ``test=reset_reg``:
+       ``reg_rst_n`` falling in each of the first four ``reg_clk`` cycles of
+       a SNAPSHOT, with the flag set and with it cleared. It fails on the
+       first RTL patch and passes on the second (run record r11_bench).
    * - E6
      - The revision document says that the new logic is repaired with the 1.0
        cells dont_touch. ``eco/functional.tcl`` never calls ``protect_start``,

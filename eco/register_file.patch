@@ -41,18 +41,19 @@
          clk_side = 1'b1;
        end
        ADDRESS_BIST_STATUS: begin
-@@ -301,6 +302,18 @@
+@@ -301,6 +302,19 @@
      end
    end
  
 +  // The counter clear lives on the reg side. The held words keep their last
 +  // snapshot, so a read taken before the reg side sees the clk reset still
 +  // returns a stable word. The flag has no reset, because reg_rst_n alone
-+  // must leave the counter reads as they are.
++  // must leave the counter reads as they are, and it ends only at the edge
++  // that acknowledges the SNAPSHOT, so a write cut off by reg_rst_n keeps it.
 +  always_ff @(posedge reg_clk) begin
 +    if (clk_in_reset_synchronized) begin
 +      counters_cleared <= 1'b1;
-+    end else if (snapshot_landed) begin
++    end else if (rst_n && accept && snapshot_write) begin
 +      counters_cleared <= 1'b0;
 +    end
 +  end

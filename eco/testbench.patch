@@ -1,10 +1,11 @@
 --- a/tb/albiorix_ifec_tb.sv
 +++ b/tb/albiorix_ifec_tb.sv
-@@ -7,11 +7,13 @@
+@@ -7,11 +7,14 @@
    localparam int EXACT = 4;
    localparam int RANGE_SNAPSHOT = 8;
    localparam int DONE_OR_ZERO = 16;
 +  localparam int RACE = 32;
++  localparam int CUT = 64;
    localparam int DRIVE_PS = 188;
    localparam int FIRST_CHECKED_EDGE = 8;
    localparam int BIST_DONE_LIMIT = 1400;
@@ -14,17 +15,31 @@
  
    logic clk;
    logic rst_n;
-@@ -119,6 +121,9 @@
+@@ -119,6 +122,10 @@
    logic [31:0] access_mask[$];
    longint access_latest[$];
    int access_flags[$];
 +  longint access_seen_first[$];
 +  longint access_seen_last[$];
 +  longint access_unseen[$];
++  logic [31:0] access_alternate[$];
    int access_next = 0;
    int access_state = 0;
    int access_cycles = 0;
-@@ -139,6 +144,14 @@
+@@ -127,6 +134,12 @@
+   bit reg_released = 0;
+   longint snapshot_copy_edge = 0;
+ 
++  // the last SNAPSHOT and the last fall of reg_rst_n, for reads after a cut SNAPSHOT
++  bit snapshot_acknowledged = 0;
++  longint snapshot_issue_cycle = 0;
++  longint snapshot_ack_cycle = 0;
++  longint reg_fall_cycle = 0;
++
+   // workload window and BIST
+   longint window_start = 0;
+   longint window_stop = 0;
+@@ -139,6 +152,14 @@
    int status_reads = 0;
    int status_reads_after_fall = 0;
  
@@ -39,7 +54,7 @@
    // the small bias keeps real delays from truncating to the picosecond below
    task automatic wait_until(longint time_ps);
      if (time_ps > clock_ps) begin
-@@ -148,8 +161,18 @@
+@@ -148,8 +169,18 @@
    endtask
  
    task automatic mismatch(string text);
@@ -59,7 +74,7 @@
        $display("MISMATCH edge %0d (%0t ps): %s", clk_edge, $time, text);
      end
    endtask
-@@ -184,6 +207,16 @@
+@@ -184,6 +215,16 @@
          mismatch("no BIST_STATUS read issued after bist_en fell showed done");
        end
      end
@@ -76,7 +91,7 @@
      if (latency_count > 0) begin
        $display("FIGURE latency_cycles %0d", latency_max);
      end else begin
-@@ -212,13 +245,13 @@
+@@ -212,13 +253,13 @@
    task automatic open_file(string name, output int handle);
      string header;
      int count;
@@ -93,18 +108,18 @@
      end
    endtask
  
-@@ -232,7 +265,9 @@
+@@ -232,7 +273,9 @@
      logic [767:0] rel;
      logic [255:0] data;
      string word;
 -    longint fields[6];
 +    string line;
 +    string name;
-+    longint fields[9];
++    longint fields[10];
      logic [31:0] values[4];
  
      open_file("stimulus.hex", handle);
-@@ -257,10 +292,26 @@
+@@ -257,10 +300,26 @@
      $fclose(handle);
  
      open_file("commands.hex", handle);
@@ -127,25 +142,26 @@
 +        continue;
 +      end
 +      // the padding gives the fields that a line leaves out the value zero
-+      count = $sscanf({line, " 0 0 0"}, "%s %h %h %h %h %h %h %h %h %h", word, fields[0], fields[1], fields[2],
-+                      fields[3], fields[4], fields[5], fields[6], fields[7], fields[8]);
-+      if (count != 10) begin
++      count = $sscanf({line, " 0 0 0 0"}, "%s %h %h %h %h %h %h %h %h %h %h", word, fields[0], fields[1], fields[2],
++                      fields[3], fields[4], fields[5], fields[6], fields[7], fields[8], fields[9]);
++      if (count != 11) begin
 +        abort_run({"command line not read: ", line});
 +      end
        if (word == "write" || word == "read" || word == "range") begin
          access_kind.push_back(word == "write" ? 0 : (word == "read" ? 1 : 2));
          access_edge.push_back(int'(fields[0]));
-@@ -269,6 +320,9 @@
+@@ -269,6 +328,10 @@
          access_mask.push_back(fields[3][31:0]);
          access_latest.push_back(fields[4]);
          access_flags.push_back(int'(fields[5]));
 +        access_seen_first.push_back(fields[6]);
 +        access_seen_last.push_back(fields[7]);
 +        access_unseen.push_back(fields[8]);
++        access_alternate.push_back(fields[9][31:0]);
        end else if (word == "track") begin
          track_edge.push_back(int'(fields[0]));
          for (int index = 0; index < 4; index++) begin
-@@ -506,11 +560,62 @@
+@@ -506,11 +569,92 @@
      return value;
    endfunction
  
@@ -187,6 +203,28 @@
 +    end
 +  endtask
 +
++  // After a SNAPSHOT cut off by reg_rst_n the counters read one value if the write was lost and
++  // another if its reg_ack had risen before the fall, and the bench saw which.
++  task automatic check_after_cut();
++    logic [31:0] expected;
++    string outcome;
++    if (snapshot_acknowledged) begin
++      expected = access_alternate[access_next];
++      outcome = $sformatf("acknowledged in reg_clk cycle %0d", snapshot_ack_cycle);
++    end else begin
++      expected = access_data[access_next];
++      outcome = "lost";
++    end
++    if (access_address[access_next] == 8'h10) begin
++      $display("cut: read of 10 after a SNAPSHOT issued in reg_clk cycle %0d with reg_rst_n falling in its cycle %0d, %s: expected %h",
++               snapshot_issue_cycle, reg_fall_cycle - snapshot_issue_cycle, outcome, expected);
++    end
++    if (reg_rdata !== expected) begin
++      mismatch($sformatf("read of %h after a SNAPSHOT cut by reg_rst_n (%s) expected %h observed %h",
++                         access_address[access_next], outcome, expected, reg_rdata));
++    end
++  endtask
++
    task automatic complete_access();
      int kind;
      logic [31:0] low;
@@ -201,10 +239,39 @@
 +      $display("ID %h: block code %h, revision %0d.%0d", reg_rdata, reg_rdata[31:16], reg_rdata[15:8], reg_rdata[7:0]);
 +      identifier_shown = 1;
 +    end
++    if (kind == 0 && access_address[access_next] == 8'h09) begin
++      snapshot_acknowledged = 1;
++      snapshot_ack_cycle = reg_cycle;
++    end
 +    if ((access_flags[access_next] & RACE) != 0) begin
 +      check_race(kind);
++      return;
++    end
++    if ((access_flags[access_next] & CUT) != 0) begin
++      check_after_cut();
 +      return;
 +    end
      if ((access_flags[access_next] & EXACT) != 0 && access_cycles != 1) begin
        mismatch($sformatf("access to %h acknowledged after %0d reg_clk cycles, expected 1",
                           access_address[access_next], access_cycles));
+@@ -567,6 +711,10 @@
+     access_cycles = 0;
+     access_in_reset = rst_n === 1'b0;
+     access_after_bist = bist_en === 1'b0;
++    if (access_kind[access_next] == 0 && access_address[access_next] == 8'h09) begin
++      snapshot_acknowledged = 0;
++      snapshot_issue_cycle = reg_cycle;
++    end
+     // the copy takes the counts after the second or third clk edge past the reg_clk edge that samples the write
+     if ((access_flags[access_next] & RANGE_SNAPSHOT) != 0) begin
+       sample_ps = (reg_cycle + 1) * 10000 + 3000;
+@@ -586,6 +734,9 @@
+     forever begin
+       @(posedge reg_clk);
+       reg_cycle++;
++      if (reg_rst_n !== 1'b1 && !reset_at_edge) begin
++        reg_fall_cycle = reg_cycle - 1;
++      end
+       reset_at_edge = reg_rst_n !== 1'b1;
+       #1;
+       if (reg_rst_n !== 1'b1) begin

@@ -299,11 +299,14 @@ the clear ends, and the reads return the copy where the documents give zero.
 For a fall in cycles 1 and 2 the request is reset before the acknowledge
 arrives, and the clear stays.
 
-Either the clear must end only outside the reg_clk reset (a change to
-``eco/register_file.patch`` and to the ECO cone of ``counters_cleared``), or
-the interface and specification must give the copy for a write whose copy
-has landed at the first edge of the reset. The case stays out of the bench
-until one of them is made.
+The documents stand, and the RTL patch was changed: the clear now ends at
+the edge that acknowledges the SNAPSHOT write (``rst_n && accept &&
+snapshot_write``), so a write that ``reg_rst_n`` cuts off leaves it set. With
+that patch and the case in the bench, ``make r11-bench`` (``--only
+lock,design,bench -j 2``, out folder ``build/signoff/r11-bench``) passed 16
+of 16 bench items::
+
+  case snapshot_in_flight_at_reg_rst_n: edges 42628 to 52408, 68 register accesses, 0 mismatches, PASS
 
 Open points
 -----------
