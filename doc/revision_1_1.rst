@@ -152,10 +152,10 @@ database in its ``[frozen]`` table. Its targets are:
      - 0
      - every 1.0 cell is locked in every legalization
    * - cells added
-     - at most 1,434
+     - at most 1,465
      - Bounds
    * - cells removed
-     - at most 343
+     - at most 342
      - Bounds
    * - func setup at SS
      - at least +3.3 ps
@@ -178,13 +178,13 @@ and stand as goals of the sign-off configuration.
      - Cells
      - Source
    * - gates copied from the resynthesis
-     - 259
+     - 280
      - ``edits_summary.txt`` of ``eco/cone_patch.py``
    * - new register
      - 1
      - the RTL patch
    * - repair of the copy
-     - 130
+     - 140
      - half of the copied gates, since the copy is unbuffered and one decode
        net feeds all 32 read bits
    * - split load of the read path
@@ -198,11 +198,11 @@ and stand as goals of the sign-off configuration.
      - the spare plan as the functional stage placed it on the trial
        database: 75 groups with their tie cells
    * - cells added
-     - 1,434
+     - 1,465
      - sum
    * - cells removed
-     - 343
-     - 1.25 times the 274 gates of the 1.0 synthesized netlist that fed only
+     - 342
+     - 1.25 times the 273 gates of the 1.0 synthesized netlist that fed only
        the replaced inputs, for the repair buffers that 1.0 added on them
    * - start cells moved
      - 0
