@@ -138,7 +138,7 @@ if {![info exists ::env(R11_TRIAL)]} {
 settle_resized $start
 
 # The worst func path of 1.0 at SS spends most of its time in one OR3 whose
-# input A sits with about 50 other loads on the net of a BUFx12f, so its
+# input sits with about 50 other loads on the net of a BUFx12f, so its
 # input slew, not its own drive, makes it slow. A buffer from the net ahead of
 # that BUFx12f gives the gate a net of its own, without moving a start cell.
 set slow_gate [$block findInst $::env(R11_SLOW_GATE)]
@@ -146,11 +146,23 @@ set slow_gate [$block findInst $::env(R11_SLOW_GATE)]
 # the whole design are reported, which hold this one
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 1 \
   > $report_dir/r11_read_path_before.rpt
-set slow_pin [$slow_gate findITerm A]
+# the input on the crowded net, since repair may have swapped the OR3's pins
+set slow_pin ""
+set most 0
+foreach iterm [$slow_gate getITerms] {
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] > $most} {
+    set most [llength [$net getITerms]]
+    set slow_pin $iterm
+  }
+}
 set crowded_net [$slow_pin getNet]
 set crowded_driver [[$crowded_net getFirstOutput] getInst]
 set feed_net [[$crowded_driver findITerm A] getNet]
-puts "r11: $::env(R11_SLOW_GATE)/A shares [$crowded_net getName] ([llength [$crowded_net getITerms]] pins) behind [$crowded_driver getName], fed by [$feed_net getName]"
+puts "r11: $::env(R11_SLOW_GATE)/[[$slow_pin getMTerm] getName] shares [$crowded_net getName] ([llength [$crowded_net getITerms]] pins) behind [$crowded_driver getName], fed by [$feed_net getName]"
 set split [odb::dbInst_create $block [$db findMaster $::env(R11_SPLIT_BUFFER)] r11_split_buffer]
 set split_net [odb::dbNet_create $block r11_split_net]
 [$split findITerm A] connect $feed_net
