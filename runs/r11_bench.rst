@@ -327,3 +327,9 @@ The lower bound on a clk-side acknowledge after the reset is taken as the
 edge after the first edge at which the reset can be seen no longer, which is
 how the bench reads "acknowledged once the reset is no longer seen". No run
 found the RTL and the documents in disagreement.
+
+With the second RTL patch and the E5 case in the bench, ``make r11-mutants``
+(``--only lock,design,bench,coverage,mutants -j 2``, out folder
+``build/signoff/r11-mutants``) passed every check it ran: bench 16 of 16,
+coverage 3 of 3 items, mutants 93.3% of all (28 of 30) and 90% of control
+(18 of 20), with the same four survivors as 1.0 (7, 14, 99 and 100).

@@ -110,3 +110,56 @@ input A shares ``net9315`` with 50 other loads behind the BUFx12f
 the slow edge on that crowded net, not from its own drive, and a larger OR3
 would only add load to the same net. The functional stage gives the gate a
 net of its own, driven by a BUFx4f from the net ahead of ``place9316``.
+
+First build on the 1.0 database
+-------------------------------
+
+The 1.0 rebuild wrote ``final.odb`` and ``final.gds`` at 19:19, about two and
+a half hours later than the release run had taken, and ``make r11
+THREADS=14`` started on it. With the second RTL patch (the clear ends only
+at the acknowledging edge) the edit list held 280 copied gates, 13 joined old
+nets and one new register. The functional session then reported:
+
+::
+
+    functional: 281 cells made
+    functional: 252 cells swept
+    r11: u_register_file.counters_cleared$_SDFFE_PP1P_ joins chain 2 after u_register_file.shadow\[59\]$_SDFFE_PN0P_
+    r11: 0 start cells resized in place, 0 given their size back
+    r11: 5 cells added by repair
+    spares: 993 cells in 75 groups, 97.32 um2, 0.90% of the 10812.0 um2 of cells before them
+    r11: wires of 293 nets cleared
+
+The first session split input A of ``_115384_``, which the 1.0 timing ECO had
+swapped onto a 7-pin net; the crowded net (``net9315``, 51 pins behind the
+BUFx12f ``place9316``) was on input B. Its worst func setup in the session's
+own timing (extracted 1.0 wires, new nets without parasitics) read +3.29 ps,
+the figure of 1.0 (+3.3 ps at sign-off). The stage now takes the input on
+the most crowded net, and the second session read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional session
+     - Worst func setup (ps)
+     - Worst func hold (ps)
+   * - split on input A (wrong input)
+     - +3.29
+     - +6.14
+   * - split on input B (``net9315``)
+     - +9.18
+     - +6.14
+
+These are session figures, with the new nets unextracted, not sign-off
+figures. The hold sessions of the first build found every shift and capture
+hold path above the 4 ps margin and passed the database on unchanged. Its
+route stage was stopped when the split was corrected, and the corrected
+functional database has not been routed. ``make r11-frozen-table-check``
+passes on it, and the generated table (252 removed cells, the new flag, the
+spare flops) is committed.
+
+Not run yet: the hold sessions and route on the corrected database, the
+final stage and GDS, ``make r11-signoff``, ``signoff run --release`` on the
+1.1 configuration, the 1.1 hand-off views, and the 1.0 bench on the 1.1
+netlist. The 1.0 sign-off was not run on the rebuilt 1.0 database either,
+so its equality with ``run_073dc07`` is not shown yet.

@@ -45,3 +45,4 @@ run_a0c6e75_route,2026-12-23,a0c6e75,detailed route,4.9,,-4.2,0,0,,,"0 violation
 run_a0c6e75_eco,2026-12-23,a0c6e75,timing ECO,18.9,,8.0,0,0,,,"228 hold buffers (126 func, 84 capture, 18 shift); reroute 0 violations, 518,836 um"
 run_a0c6e75,2026-12-23,a9ce5a1,signoff,3.3,0,7.3,0,0,14179,81075,"signoff run --record, SIGNOFF PASS (27 passed); own checks and make views pass; the release run started on it has no verdict (machine shut down)"
 run_073dc07,2026-12-24,073dc07,signoff,3.3,0,7.3,0,0,14179,81075,"release run: make signoff from a clean clone, SIGNOFF PASS (28 passed, record and goals included); signoff run --release SIGNOFF PASS; own checks and make views pass; every figure equal to run_a0c6e75"
+run_r11_functional,2026-12-24,307d96d,ECO functional stage,,,,,,,,"revision 1.1 on the rebuilt 1.0 database: 281 cells made, 252 swept, 993 spares, 5 repair buffers, session func setup +9.18 ps and hold +6.14 ps; not routed, not signed off"

@@ -17,7 +17,21 @@ coloured by unit, the twelve macros, the M8 and M9 straps (cross-hatched)
 and the signal pins on the west, east and south edges (`make
 layout-picture`).
 
-**Release 1.0** is the design of commit 073dc07, run `run_073dc07`. `make
+**Revision 1.1** changes the register map in two points (ID 0x1FEC0101, and
+the four counter registers read zero from the clk-domain reset until the
+first SNAPSHOT) and adds spare cells for later metal-only fixes. It is made
+as an all-layer ECO on the routed 1.0 database (`doc/revision_1_1.rst`), with
+its own sign-off configuration `signoff/albiorix_ifec-r11.toml`. It is not
+released yet: the ECO's functional stage has run on the rebuilt 1.0 database
+(cones of the 32 read-data bits and the new flag copied, 252 cells swept, 993
+spare cells in 75 groups, the slow read path split, no 1.0 cell moved), but
+its routing, final stage and sign-off have not run, so no 1.1 figure below is
+signed off. `runs/r11_eco.rst` records where it stands, and
+`runs/r11_bench.rst` the 1.1 bench (12 of 12 runs and 9 named cases pass on
+the patched RTL).
+
+**Release 1.0**, the current release, is the design of commit 073dc07, run
+`run_073dc07`. `make
 signoff THREADS=12 SIGNOFF_CORES=12` rebuilt it from synthesis in a clean
 clone with an empty `build/`, and its `signoff` run gave **`SIGNOFF PASS`**
 in all four modes (func, shift, capture, bist) at SS, TT and FF: 28 checks
@@ -138,6 +152,11 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make report-cells-by-unit` | cells and area by unit and cell kind, on the synthesized netlist and the final database |
 | `make worst-paths SIGNOFF_TIMING=<dir> RECORD_RUN=<run>` | the worst-path record from the sign-off timing reports |
 | `make layout-picture` | `doc/layout.png` from the final database |
+| `make r11-src r11-synth` | revision 1.1: the RTL, model and bench with `eco/*.patch` applied in `build/r11/src`, and the patched RTL's own synthesis |
+| `make r11-bench r11-mutants` | `signoff --only lock,design,bench` (and coverage and mutants) of revision 1.1 on the patched copy; `r11-bench` is part of `make ci` |
+| `make r11` | the revision 1.1 ECO on `build/albiorix_ifec/final.odb`: edit list and patched netlist, functional session (cones, sweep, locked legalization, scan join, repair, split read path, spares), hold in shift and capture, incremental route, final database and GDS in `build/r11` |
+| `make r11-signoff` | `signoff` with the 1.1 configuration, then the own checks on the 1.1 database, among them the frozen table against the run and the scan check with the spares outside the chains; part of `make signoff` |
+| `make r11-bench-1v0` | the 1.0 bench on the 1.1 netlist, for the run record (it must fail only in the changed registers) |
 
 `build/` holds every result and is never committed. A stage is redone when
 the content of its inputs changes.
@@ -156,7 +175,14 @@ GDS, with setup, hold, removal, slew and static IR met in `run_073dc07`; the
 hand-off views of `make views`; the crossing list, every entry of which the
 check finds in the netlist; the project's reports and netlist simulations.
 
-Open: nothing in `signoff/pending`.
+Open: nothing in `signoff/pending` for release 1.0. Revision 1.1 is open:
+its ECO stops after the functional stage in this checkout's last run; the
+hold sessions, the incremental route, the final stage, `make r11-signoff`,
+`signoff run --release` on its configuration, its hand-off views
+(`make r11-views`, with the LEF and pin table compared with 1.0 by
+`make r11-views-compare`) and the 1.0 bench on its netlist
+(`make r11-bench-1v0`) are still to run. The 1.0 database was rebuilt
+(`make final THREADS=12`) but its sign-off was not run again on the rebuild.
 
 Known weaknesses, each written down and none judged by `signoff`:
 
