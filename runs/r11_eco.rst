@@ -163,3 +163,15 @@ final stage and GDS, ``make r11-signoff``, ``signoff run --release`` on the
 1.1 configuration, the 1.1 hand-off views, and the 1.0 bench on the 1.1
 netlist. The 1.0 sign-off was not run on the rebuilt 1.0 database either,
 so its equality with ``run_073dc07`` is not shown yet.
+
+``signoff run signoff/albiorix_ifec-r11.toml --only frozen -D
+odb=build/r11/1_functional.odb`` (out folder ``build/signoff/r11-frozen``) on
+the corrected functional database passed 7 of 7 items::
+
+    figures: cells_added=1279 cells_removed=252 cells_resized=0 cells_moved=0 nets_rerouted=57477
+
+Cells added and removed are inside the bounds (1,465 and 342) and no 1.0
+cell moved. The session cleared the wires of 293 nets only, yet the check
+counts 57,477 nets as rerouted on this unrouted intermediate database. Its
+cause was not read before the session ended, and the figure must be read
+again on the routed database.
