@@ -445,11 +445,15 @@ below are the faults that a case shows, the serious ones first.
        database and reports setup and hold in every mode at SS and FF, and a
        further hold session runs where a path is under the margin, since the
        1.0 slacks no longer stand once every wire is new.
-       Done otherwise: the router reroutes every net that has guides, so the
-       route stage clears the guides of every untouched net and keeps its
-       wires. On the routed 1.0 database with six touched nets the router
-       then assigned tracks to those nets alone and stood at 0 violations at
-       10% of its first iteration. Sign-off extracts and times the result.
+       First done otherwise: the route stage cleared the guides of every
+       untouched net and kept its wires. A trial on the routed 1.0 database
+       with six touched nets stood at 0 violations at 10% of the router's
+       first iteration, but the full ECO so routed stood at 2,365,854 at 90%,
+       as in ``run_35c3ce6``, and was stopped. Done as the fix says: every
+       signal wire is cleared and every net routed from its guides. No stage
+       of the ECO times the routed result before sign-off; sign-off extracts
+       and times it in every mode and corner, and the run record gives the
+       figures.
      - The route log (0 violations), the final stage's timing report, and
        sign-off ``routing``, ``drc`` and the slack checks.
    * - E3

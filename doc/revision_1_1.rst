@@ -114,8 +114,12 @@ ECO stages
        mode
    * - route
      - ``eco/route.tcl``
-     - every net on a new, removed or rejoined pin loses its wires; global
-       route of those nets, fill, detailed route of the unrouted nets
+     - every signal net loses its wires and keeps its global route (the
+       1.0 guides, and those of the incremental global route of the touched
+       nets in the functional stage); fill, then detailed route of every
+       signal net. Routing the touched nets alone, with every other net on
+       its 1.0 wires, stood at 2,365,854 violations at 90% of the router's
+       first iteration (``runs/r11_eco.rst``)
    * - final
      - ``eco/final.tcl``
      - checks, port net names as in 1.0, database, DEF, netlist and GDS

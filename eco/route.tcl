@@ -10,21 +10,36 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set start [read_start_snapshot $report_dir/start_cells.tsv]
 set touched_nets [read_touched $report_dir/touched_nets.txt]
-clear_touched_wires
 
-# Every net keeps the guides of its last global route, and the router
-# reroutes each net that has guides, taking the old wires for obstacles of
-# their own nets. The untouched nets lose their guides and keep their wires,
-# so that only the touched nets are routed.
-set kept 0
+# Every signal wire is cleared and every net keeps the guides of its last
+# global route (the 1.0 routes, and the incremental global route of the
+# touched nets), so that the router starts as a fresh route does, as the 1.0
+# timing ECO's reroute did. A route that kept the wires of the untouched nets
+# and routed only the touched ones (their guides alone kept) stood at
+# 2,365,854 violations at 90% of its first iteration on this database, as the
+# same method had stood at a million in 1.0 (runs/r11_eco.rst).
+set cleared 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched_nets [$net getName]]} {
+  if {[$net isSpecial]} {
     continue
   }
-  $net clearGuides
-  incr kept
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
 }
-puts "r11 route: $kept nets keep their wires, [dict size $touched_nets] are routed again"
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  error "r11 route: $unguided nets with pins have no global route"
+}
+puts "r11 route: wires of $cleared nets cleared, [dict size $touched_nets] nets were touched by the ECO"
 
 # fill as in 1.0, ahead of the router
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -32,8 +47,7 @@ global_connect
 check_placement
 check_start $start
 
-# The router keeps the wires of the untouched nets and routes the rest from
-# their global routes.
+# The router routes every signal net from its global route.
 detailed_route \
   -output_drc $report_dir/r11_route_drc.rpt \
   -droute_end_iter 64 \

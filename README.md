@@ -154,7 +154,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make layout-picture` | `doc/layout.png` from the final database |
 | `make r11-src r11-synth` | revision 1.1: the RTL, model and bench with `eco/*.patch` applied in `build/r11/src`, and the patched RTL's own synthesis |
 | `make r11-bench r11-mutants` | `signoff --only lock,design,bench` (and coverage and mutants) of revision 1.1 on the patched copy; `r11-bench` is part of `make ci` |
-| `make r11` | the revision 1.1 ECO on `build/albiorix_ifec/final.odb`: edit list and patched netlist, functional session (cones, sweep, locked legalization, scan join, repair, split read path, spares), hold in shift and capture, incremental route, final database and GDS in `build/r11` |
+| `make r11` | the revision 1.1 ECO on `build/albiorix_ifec/final.odb`: edit list and patched netlist, functional session (cones, sweep, locked legalization, scan join, repair, split read path, spares), hold in shift and capture, route of every signal net from its global route, final database and GDS in `build/r11` |
 | `make r11-signoff` | `signoff` with the 1.1 configuration, then the own checks on the 1.1 database, among them the frozen table against the run and the scan check with the spares outside the chains; part of `make signoff` |
 | `make r11-bench-1v0` | the 1.0 bench on the 1.1 netlist, for the run record (it must fail only in the changed registers) |
 
