@@ -406,6 +406,30 @@ proc protect_start {start} {
   return $protected
 }
 
+# nets that a start cell or a port drives are dont_touch while the resizer
+# works, so that it buffers only the nets of the new cells
+proc protect_start_nets {start} {
+  set protected {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {[llength [$net getBTerms]] > 0
+        || ($driver ne "NULL" && [dict exists $start [[$driver getInst] getName]])} {
+      $net setDoNotTouch 1
+      lappend protected $net
+    }
+  }
+  return $protected
+}
+
+proc release_start_nets {protected} {
+  foreach net $protected {
+    $net setDoNotTouch 0
+  }
+}
+
 proc release_start {protected} {
   foreach inst $protected {
     $inst setDoNotTouch 0

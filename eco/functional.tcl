@@ -121,20 +121,28 @@ legalize_new $start
 
 # repair of the new logic
 # The new paths run on reg_clk or within the one-period bound of a crossing,
-# so they need no setup repair. Slew and hold are repaired with no slew
-# margin and a hold margin below the 1.0 hold slack (+7.3 ps at FF), so that
-# the resizer leaves the 1.0 paths as they are. A 1.0 cell that it resizes
-# keeps its place, or its old size where the new one would overlap a
-# neighbour.
-if {[info exists ::env(R11_TRIAL)]} {
-  estimate_parasitics -placement
-}
+# so they need no setup repair. The start cells and the nets that they drive
+# are dont_touch while the resizer works, so that it buffers and sizes only
+# the new logic. The new nets have no wires yet: slew and capacitance are
+# repaired on placement estimates with a 20% margin, since the cones were
+# copied without their synthesis buffers and a first build, repaired
+# without any wire load, left 91 pins at 0.388 ns against the 0.32 ns limit
+# after routing. The extracted 1.0 parasitics are then read again for the
+# hold repair, whose margin stays below the 1.0 hold slack (+7.3 ps at FF).
 report_state "after the edits"
 set before_repair [cell_names]
-repair_design
+set protected_cells [protect_start $start]
+set protected_nets [protect_start_nets $start]
+puts "r11: [llength $protected_cells] start cells and [llength $protected_nets] start nets dont_touch during repair"
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 if {![info exists ::env(R11_TRIAL)]} {
+  read_spef -corner slow $r11_dir/start.spef
+  read_spef -corner fast $r11_dir/start.spef
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
+release_start_nets $protected_nets
+release_start $protected_cells
 settle_resized $start
 
 # The worst func path of 1.0 at SS spends most of its time in one OR3 whose

@@ -175,3 +175,58 @@ cell moved. The session cleared the wires of 293 nets only, yet the check
 counts 57,477 nets as rerouted on this unrouted intermediate database. Its
 cause was not read before the session ended, and the figure must be read
 again on the routed database.
+
+Route, first sign-off and the repair of the new nets
+----------------------------------------------------
+
+``make r11 THREADS=14`` then ran on the corrected functional database. Both
+hold sessions found every path above the 4 ps margin (shift: worst hold
++7.9 ps) and passed the database on unchanged. The route stage, which kept
+the 1.0 wires of 82,393 untouched nets and routed the 735 touched ones from
+their guides, stood at 0 violations at 20% of the router's first iteration
+and then at::
+
+    Completing 30% with 1065081 violations.
+    Completing 60% with 1722727 violations.
+    Completing 80% with 2365854 violations.
+
+as the same method had done in 1.0 (``run_35c3ce6``). It was stopped at 90%,
+and the route stage now clears every signal wire and routes every net from
+its guides, as the 1.0 timing ECO did (design review, E2). That route ended
+with 0 violations after its sixth iteration, in 1 hour 19 minutes at 14
+threads (peak 28.9 GB)::
+
+    r11 route: wires of 82393 nets cleared, 735 nets were touched by the ECO
+    r11 route: 0 violations after detailed routing
+
+``make r11-signoff THREADS=7 SIGNOFF_CORES=7`` on that database (first 1.1
+build, commit 9c6deca) passed every check that had ended when it was
+read, frozen, equiv, bench, gatesim, coverage, mutants, rtl, slack, ir,
+routing and drc among them, and failed ``electrical`` on the slew of the new
+logic::
+
+    FAIL  electrical   21 of 25 items passed, 1183 s
+        fail slew/func/SS: 91 pins over; worst r11_gate_184/A2 0.3879 ns (at most 0.32), r11_gate_125/A2 0.3879 ns (at most 0.32)
+
+``r11_gate_62``, a NAND2x1 of the copied read-data cone, drove 30 loads
+(``r11_gate_62_Y``): the cones are copied without their synthesis buffers,
+and the functional session repaired slew on the new nets with no wire load
+at all (EST-0027), since only the 1.0 nets had parasitics (``start.spef``).
+It had buffered one net (3 buffers). The functional stage now makes every
+start cell, and every net that a start cell or a port drives, dont_touch
+while the resizer works, repairs slew and capacitance on placement
+estimates with a 20% margin, reads the extracted 1.0 parasitics again for
+the hold repair, and then releases the start cells and nets. The second
+build's functional session read::
+
+    r11: 86512 start cells and 82688 start nets dont_touch during repair
+    [INFO RSZ-0034] Found 4 slew violations.
+    [INFO RSZ-0036] Found 1 capacitance violations.
+    [INFO RSZ-0038] Inserted 15 buffers in 4 nets.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    r11: 0 start cells resized in place, 0 given their size back
+    r11: 17 cells added by repair
+
+A first try of that stage protected only the nets of start cells, and its
+hold repair stopped on the port net ``reg_we``, whose loads were all
+dont_touch start cells (RSZ-3009); port nets are protected as well now.
