@@ -230,3 +230,23 @@ build's functional session read::
 A first try of that stage protected only the nets of start cells, and its
 hold repair stopped on the port net ``reg_we``, whose loads were all
 dont_touch start cells (RSZ-3009); port nets are protected as well now.
+
+Release 1.0 rebuilt
+-------------------
+
+``signoff run signoff/albiorix_ifec.toml -j 7`` on the rebuilt 1.0 database
+(``make final THREADS=12`` at commit 3e560b9, whose flow, constraint and RTL
+inputs equal those of 073dc07; the run started with the checkout at 283ba59,
+whose changes after 073dc07 touch only ``eco/``, ``mk/r11.mk``, documents
+and records) ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS albiorix_ifec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every recorded figure of ``runs/signoff.csv`` came out equal to the digits
+recorded there (setup +3.287 ps, hold +7.287 ps, 10,808.4 um2 of cells,
+518,836 um of wire, 61.7407 mW, 68,693 timed endpoints), as did every setup
+and hold figure per mode and corner that the README gives for
+``run_073dc07``. The rebuilt database is the 1.0 start of the ECO. This run
+is ``run_1v0_rebuild``; its clocks check took 4,786 s with the 1.1 sign-off
+and the 1.1 route beside it.

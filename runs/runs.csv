@@ -46,3 +46,5 @@ run_a0c6e75_eco,2026-12-23,a0c6e75,timing ECO,18.9,,8.0,0,0,,,"228 hold buffers 
 run_a0c6e75,2026-12-23,a9ce5a1,signoff,3.3,0,7.3,0,0,14179,81075,"signoff run --record, SIGNOFF PASS (27 passed); own checks and make views pass; the release run started on it has no verdict (machine shut down)"
 run_073dc07,2026-12-24,073dc07,signoff,3.3,0,7.3,0,0,14179,81075,"release run: make signoff from a clean clone, SIGNOFF PASS (28 passed, record and goals included); signoff run --release SIGNOFF PASS; own checks and make views pass; every figure equal to run_a0c6e75"
 run_r11_functional,2026-12-24,307d96d,ECO functional stage,,,,,,,,"revision 1.1 on the rebuilt 1.0 database: 281 cells made, 252 swept, 993 spares, 5 repair buffers, session func setup +9.18 ps and hold +6.14 ps; not routed, not signed off"
+run_1v0_rebuild,2026-12-24,3e560b9,signoff,3.3,0,7.3,0,0,14179,81075,"1.0 rebuilt by make final THREADS=12 (flow inputs of 073dc07); signoff run SIGNOFF PASS (29 passed, record 20 of 20): every recorded figure equal to run_073dc07"
+run_r11_9c6deca,2026-12-24,9c6deca,signoff,11.1,0,4.6,0,0,,,"first 1.1 build (route of every signal net): SIGNOFF FAIL on electrical (91 new-logic pins at 0.388 ns slew, limit 0.32) and record (no 1.1 row yet); frozen pass (1,283 added, 252 removed, 0 moved, 42,476 nets rerouted), goals pass"
