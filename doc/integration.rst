@@ -75,6 +75,83 @@ netlist during ``make signoff`` (``WORKLOAD_ACTIVITY``). The port shift-group
 table and the IR maps are made by their own rules. Where either is absent,
 the manifest fails and names it; only the bump sweep is optional.
 
+Revision 1.1 views against 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make r11-views R11_RUN=run_r11_7557323`` builds the same views from the
+revision 1.1 database into ``build/r11/handoff/``, with the 1.0 rules. Each
+file was compared byte for byte (``cmp``, and ``diff`` for the line counts)
+with the views that ``make views RUN=run_1v0_rebuild`` built from the
+rebuilt 1.0 database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - 1.1 against 1.0
+     - What the top level does
+   * - layout (GDS)
+     - differs
+     - takes the 1.1 file
+   * - abstract (LEF): size, signal pins, supply straps, obstructions
+     - identical, byte for byte
+     - keeps the 1.0 file
+   * - pin list (``pins.csv``)
+     - identical, byte for byte
+     - keeps the 1.0 floorplan
+   * - pin table (``pin_table.inc``)
+     - identical rows; its first line names the run it came from
+     - keeps the 1.0 floorplan
+   * - shift group of every port (``shift_groups.csv``)
+     - identical, byte for byte
+     - keeps the 1.0 file
+   * - netlists (``.v``, ``.pg.v``)
+     - differ (new cones, flag, buffers and spare cells)
+     - takes the 1.1 files
+   * - parasitics, slow and fast
+     - differ (every signal net was routed again)
+     - takes the 1.1 files
+   * - timing models, func at SS, TT and FF
+     - differ; each passes its model check (1,360 ports within budget and
+       within 3 ps of the block's own timing)
+     - takes the 1.1 files
+   * - workload power by group
+     - differs by under 0.01 mW a group (clock tree 9.081 against 9.077 mW,
+       logic 15.147 against 15.142 mW)
+     - takes the 1.1 file
+   * - constraints, one file for each mode
+     - differ in the header's run and in the block's clock latency only:
+       func and bist ``clk`` 261.7 against 259.7 ps and ``reg_clk`` 305.7
+       against 304.0 ps; shift ``scan_clk0`` to ``scan_clk3`` within 0.6 ps;
+       capture ``scan_clk`` 260.9 against 260.8 ps
+     - see below
+   * - shift-group share per tile
+     - differs in its figures (the reported maximum is 31.2% in tile 2,3 in
+       both)
+     - report only
+
+The revision's plan keeps the top level's SDC. Every other line of the four
+mode files is the same, but the clock latency that the top balances against
+moved by up to 2.0 ps, because the ECO routed every signal net again and the
+leaf clock nets with them. A top level that keeps the 1.0 files is that far
+off on the block's clock arrival; it takes the 1.1 files, or adds the
+difference to its own margin. This is an open item of revision 1.1.
+
+``make r11-views-compare`` reads the two abstracts and the two pin lists and
+passes only where size, every signal pin's layer and shapes, the supply pins
+and the obstructions agree and every pin of the table lies where it lay::
+
+    VIEWS COMPARE PASS (1.1 as 1.0: SIZE 131.760 BY 194.400, 1405 signal pins, 2 supply pins, OBS on 7 layers, 1405 pins in the pin table)
+
+``make r11-views-compare-broken`` runs the comparison on a copy of the 1.1
+abstract with ``in_hard[0]`` one track (0.048 um) south, made by
+``tests/cases/lef_moved_pin.py``, and passes only if the comparison fails on
+that pin alone::
+
+    DIFF abstract pin in_hard[0]: M4 (0.000 192.144 0.096 192.168) in 1.0, M4 (0.000 192.096 0.096 192.120) in 1.1
+    VIEWS COMPARE FAIL (1 difference of 1.1 from 1.0, 0 files not read)
+    VIEWS COMPARE BROKEN PASS (the comparison fails on the moved pin alone)
+
 Abstract
 ~~~~~~~~
 

@@ -333,3 +333,29 @@ With the second RTL patch and the E5 case in the bench, ``make r11-mutants``
 ``build/signoff/r11-mutants``) passed every check it ran: bench 16 of 16,
 coverage 3 of 3 items, mutants 93.3% of all (28 of 30) and 90% of control
 (18 of 20), with the same four survivors as 1.0 (7, 14, 99 and 100).
+
+The 1.0 bench on the 1.1 netlist
+--------------------------------
+
+``make r11-bench-1v0 SIGNOFF_CORES=2`` ran the 1.0 configuration's
+``gatesim`` on the final database of ``run_r11_7557323`` (out folder
+``build/signoff/r11-bench-1v0``). It failed, as it must, and only on the ID
+register::
+
+    FAIL  gatesim      12 of 24 items passed, 441 s
+        fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: MISMATCH edge 131 (124000 ps): read of 00 expected 1fec0100 (mask ffffffff) observed 1fec0101; ...
+    run workload: 3607 edges, 1801 input beats, 1801 output beats, 13 register accesses, 1 mismatches
+
+Every one of the 48 runs of the twelve failing items ran to its end, and
+their logs hold 284 MISMATCH lines, all of them ``read of 00 expected
+1fec0100 ... observed 1fec0101``; no data beat, latency figure or other
+register read differed (``grep MISMATCH`` over the run logs, with the lines
+that name another address counted: 0). The 12 items that passed are the same
+twelve runs on the 1.0 synthesized netlist, which the 1.0 configuration
+names as its ``synth``; the 12 that failed are the runs on the 1.1 final
+netlist. The 1.0 bench
+reads the four counters only after a SNAPSHOT, where 1.0 left them
+undefined, so it cannot see the second change (counters read zero from the
+clk-domain reset until the first SNAPSHOT); the 1.1 bench's named cases
+cover that change, on RTL and on the 1.1 netlist (``gatesim`` of the 1.1
+sign-off).
