@@ -231,3 +231,10 @@ r11-views-compare-broken:
 r11-bench-1v0: views-power
 	signoff run $(SIGNOFF_CONFIG) --only gatesim -D odb=$(R11_DIR)/final.odb -j $(SIGNOFF_CORES) \
 		--out build/signoff/r11-bench-1v0 || true
+
+# The before and after table of the run record, from the report of a 1.0 run
+# and of a 1.1 run ('make r11-before-after BEFORE=... AFTER=... BEFORE_RUN=... AFTER_RUN=...')
+.PHONY: r11-before-after
+r11-before-after:
+	python3 eco/compare_runs.py --before $(BEFORE) --after $(AFTER) --before-run $(BEFORE_RUN) --after-run $(AFTER_RUN) \
+		--out runs/r11_before_after.rst

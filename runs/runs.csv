@@ -48,3 +48,4 @@ run_073dc07,2026-12-24,073dc07,signoff,3.3,0,7.3,0,0,14179,81075,"release run: m
 run_r11_functional,2026-12-24,307d96d,ECO functional stage,,,,,,,,"revision 1.1 on the rebuilt 1.0 database: 281 cells made, 252 swept, 993 spares, 5 repair buffers, session func setup +9.18 ps and hold +6.14 ps; not routed, not signed off"
 run_1v0_rebuild,2026-12-24,3e560b9,signoff,3.3,0,7.3,0,0,14179,81075,"1.0 rebuilt by make final THREADS=12 (flow inputs of 073dc07); signoff run SIGNOFF PASS (29 passed, record 20 of 20): every recorded figure equal to run_073dc07"
 run_r11_9c6deca,2026-12-24,9c6deca,signoff,11.1,0,4.6,0,0,,,"first 1.1 build (route of every signal net): SIGNOFF FAIL on electrical (91 new-logic pins at 0.388 ns slew, limit 0.32) and record (no 1.1 row yet); frozen pass (1,283 added, 252 removed, 0 moved, 42,476 nets rerouted), goals pass"
+run_r11_7557323,2026-12-25,7557323,signoff,9.1,0,4.1,0,0,14282,82117,"release 1.1: make r11 at ec58e29, signoff run --record SIGNOFF PASS (29 passed, frozen and goals: 0 moved, 1,294 added, 252 removed); signoff run --release SIGNOFF PASS (30 passed); own checks pass; make r11-views with the abstract and pin list identical to 1.0"

@@ -17,20 +17,26 @@ coloured by unit, the twelve macros, the M8 and M9 straps (cross-hatched)
 and the signal pins on the west, east and south edges (`make
 layout-picture`).
 
-**Revision 1.1** changes the register map in two points (ID 0x1FEC0101, and
-the four counter registers read zero from the clk-domain reset until the
-first SNAPSHOT) and adds spare cells for later metal-only fixes. It is made
-as an all-layer ECO on the routed 1.0 database (`doc/revision_1_1.rst`), with
-its own sign-off configuration `signoff/albiorix_ifec-r11.toml`. It is not
-released yet: the ECO's functional stage has run on the rebuilt 1.0 database
-(cones of the 32 read-data bits and the new flag copied, 252 cells swept, 993
-spare cells in 75 groups, the slow read path split, no 1.0 cell moved), but
-its routing, final stage and sign-off have not run, so no 1.1 figure below is
-signed off. `runs/r11_eco.rst` records where it stands, and
-`runs/r11_bench.rst` the 1.1 bench (12 of 12 runs and 9 named cases pass on
-the patched RTL).
+**Release 1.1**, the current release, is revision 1.1 of commit 7557323,
+run `run_r11_7557323`, made from release 1.0 (commit 073dc07, run
+`run_073dc07`, which stays its base) as an all-layer ECO on the routed 1.0
+database (`doc/revision_1_1.rst`). It changes the register map in two points
+(ID 0x1FEC0101, and the four counter registers read zero from the clk-domain
+reset until the first SNAPSHOT) and adds 993 spare cells in 75 groups for
+later metal-only fixes. `make r11 THREADS=14` built it on the 1.0 database
+that `make final THREADS=12` rebuilt (whose 1.0 sign-off, `run_1v0_rebuild`,
+gave `SIGNOFF PASS` with every recorded figure equal to `run_073dc07`). With
+its own configuration `signoff/albiorix_ifec-r11.toml`, `signoff run --record`
+gave **`SIGNOFF PASS`** (29 passed, frozen and goals among them: no 1.0 cell
+moved or resized, 1,294 cells added, 252 removed, func setup +9.1 ps at SS
+against 1.0's +3.3 ps), and every own check of `make r11-signoff` passed;
+`signoff run --release` on the same database gave **`SIGNOFF PASS`** (30
+passed, record included).
+`runs/r11_eco.rst` is the ECO's record, `runs/r11_before_after.rst` its
+before and after figures, `runs/r11_bench.rst` its bench, and
+`doc/integration.rst` says view by view what the top level swaps.
 
-**Release 1.0**, the current release, is the design of commit 073dc07, run
+**Release 1.0**, the base of 1.1, is the design of commit 073dc07, run
 `run_073dc07`. `make
 signoff THREADS=12 SIGNOFF_CORES=12` rebuilt it from synthesis in a clean
 clone with an empty `build/`, and its `signoff` run gave **`SIGNOFF PASS`**
@@ -52,7 +58,48 @@ power and IR are estimates), DRC on 56 of 280 windows with 17 stock rules
 not judged, LVS traced without a kit deck, four surviving mutants, 17
 equivalence points on random cycles, and a func setup margin of +3.3 ps.
 
-## Targets and results
+## Targets and results, release 1.1
+
+Every 1.1 figure is from `run_r11_7557323`: `signoff run
+signoff/albiorix_ifec-r11.toml --record -j 7` at commit 7557323 on
+`build/r11/final.odb`, the own checks of `make r11-signoff` on the same
+database, and `make r11-views`. The 1.0 figure beside each is from
+`run_1v0_rebuild` (the same figures as `run_073dc07`). Macro-path timing,
+power and IR rest on the macros' typical-only views and are estimates.
+
+| Target | Specification or ECO goal | 1.1 (run_r11_7557323) | 1.0 (run_1v0_rebuild) | Source |
+| --- | --- | --- | --- | --- |
+| bench against the model | every run passes | 12 of 12 runs on RTL and on the final netlist, with the nine named 1.1 cases | 12 of 12 (1.0 bench) | signoff bench, gatesim |
+| 1.0 bench on the 1.1 netlist | fails only in the changed behaviour | 284 mismatches, every one an ID read (0x1FEC0101 for 0x1FEC0100) | - | make r11-bench-1v0, runs/r11_bench.rst |
+| latency, throughput | at most 404 cycles, 2 codewords per cycle | 398, 2.0 | 398, 2.0 | signoff bench |
+| coverage | 90% lines and branches | 99.8% lines, 99.4% branches | 99.8%, 99.4% | signoff coverage |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 18 of 20 (90%) | the same | signoff mutants |
+| start cells moved | 0 (goal) | 0 moved, 0 resized | - | signoff frozen, goals |
+| cells added | at most 1,465 (goal) | 1,294: 993 spare cells, and 301 of the copied cones, the new flag, repair and the split buffer (fill aside) | - | signoff frozen, goals |
+| cells removed | at most 342 (goal) | 252 | - | signoff frozen, goals |
+| nets rerouted | - | 42,354 by the frozen count (every signal wire was routed again) | - | signoff frozen |
+| spare cells | about 1% of cell area, every 48 um tile | 993 cells in 75 groups, 97.3 um2 (0.90%), at least one group per tile | - | functional stage, make r11-check-scan |
+| func setup at SS | at least 1.0's +3.3 ps (goal) | +9.1 ps | +3.3 ps | signoff slack, goals |
+| setup, SS / TT / FF (ps) | at least 0 | func +9.1 / +187.1 / +276.0; bist +18.4 / +284.1 / +355.9 | func +3.3 / +181.6 / +270.6; bist +17.5 / +283.9 / +354.4 | signoff slack |
+| shift and capture setup at SS | 4 ns | +2.090 ns shift, +1.457 ns capture | +2.089, +1.462 ns | signoff slack |
+| hold, SS / TT / FF (ps) | at least 0 | func and bist +20.5 / +12.8 / +7.0; shift +23.9 / +12.8 / +8.0; capture +11.9 / +4.1 / +4.8 | func and bist +23.1 / +13.0 / +7.4; shift +24.0 / +13.0 / +7.9; capture +16.6 / +7.4 / +7.3 | signoff slack |
+| static IR, func | 2.4% | 1.37% VDD, 1.62% VSS | 1.37% VDD, 1.62% VSS | signoff ir |
+| static IR, shift | 3% per rail | 0.57% VDD, 0.61% VSS | 0.57%, 0.61% | make report-ir-shift |
+| power at the workload | about 53 mW planned | 61.75 mW at TT | 61.74 mW | signoff power |
+| cells, area | - | 82,117 placed, 10,910.8 um2 of cells | 81,075, 10,808.4 um2 | signoff placement |
+| routing | no violation | 0 violations, 521,122 um | 0, 518,836 um | signoff routing |
+| DRC | no class beyond a stock block's | 0 judged violations | 0 | signoff drc |
+| utilization | 50 to 54% band at floorplan | 59.64% routed | 59.22% | make report-utilization |
+| SLVT share | at most 28% | 8.84% | 8.95% | make report-slvt |
+| hold buffers | under 8% of cell area | 3.99% (5,967 buffers, 435.0 um2) | 4.02% (5,964, 434.8 um2) | make report-hold-buffers |
+| clock tree | skew reported | clk insertion 305.6 ps mean, skew 65.9 ps at SS | 305.6 ps, 65.8 ps | make report-clock-skew |
+| scan | every chain shifts; spares outside the chains | 16 chains, 9,350 flops, pass; 18 spare flops outside every chain | 9,349 flops, pass | make scan-flush, make r11-check-scan |
+| four-state reset, BIST on the netlist | pass | pass, pass | pass, pass | make four-state-reset, bist-netlist |
+| timing models | within the port budgets | SS, TT, FF within budget and within 3 ps on 1,360 ports | the same | make r11-views |
+| abstract and pin table | as 1.0 | identical byte for byte (`make r11-views-compare`) | - | doc/integration.rst |
+
+## Targets and results, release 1.0
+
 
 Figures from the sign-off run are from `signoff run --release` on
 run_073dc07 (built and signed off at commit 073dc07); they equal those of
@@ -175,23 +222,49 @@ GDS, with setup, hold, removal, slew and static IR met in `run_073dc07`; the
 hand-off views of `make views`; the crossing list, every entry of which the
 check finds in the netlist; the project's reports and netlist simulations.
 
-Open: nothing in `signoff/pending` for release 1.0. Revision 1.1 is open:
-its ECO stops after the functional stage in this checkout's last run; the
-hold sessions, the incremental route, the final stage, `make r11-signoff`,
-`signoff run --release` on its configuration, its hand-off views
-(`make r11-views`, with the LEF and pin table compared with 1.0 by
-`make r11-views-compare`) and the 1.0 bench on its netlist
-(`make r11-bench-1v0`) are still to run. The 1.0 database was rebuilt
-(`make final THREADS=12`) but its sign-off was not run again on the rebuild.
+Open: nothing in `signoff/pending` for either release. For 1.1, closed:
+the ECO stages (`make r11`), `signoff run --record` with `SIGNOFF PASS`,
+every own check of `make r11-signoff` (run beside the sign-off run with
+the same targets and variables, `THREADS=2`), the hand-off views with the
+abstract and pin list identical to 1.0 (`make r11-views`,
+`make r11-views-compare`, `make r11-views-compare-broken`), the 1.0 bench
+on the 1.1 netlist (`make r11-bench-1v0`), and the 1.0 sign-off on the
+rebuilt 1.0 database (`run_1v0_rebuild`, `SIGNOFF PASS`). `signoff run
+signoff/albiorix_ifec-r11.toml --release -j 7` (out folder
+`build/signoff/albiorix_ifec-r11-release`) on the same database gave
+`SIGNOFF PASS` with the release bars (30 passed, record 20 of 20). It ran
+beside the `--record` run, which ended first, so its record check read the
+row that run had just written.
+Not run for 1.1: `make signoff` in one piece from a clean clone; its parts
+ran one by one on this machine's cached build, as listed here.
+
+Open items of 1.1, each written down:
+
+- The handed-off SDC moved: the ECO routed every signal net again, and the
+  block's clock latency in the four mode files reads up to 2.0 ps more than
+  in 1.0 (func `clk` 261.7 against 259.7 ps). A top level that keeps the
+  1.0 SDC is that far off (`doc/integration.rst`, Revision 1.1 views).
+- Routing the touched nets alone, with the others on their 1.0 wires, stood
+  at 2,365,854 violations at 90% of the router's first iteration, so the
+  route stage clears every signal wire; 42,354 nets count as rerouted. A
+  later metal-only change will redraw every signal layer the same way.
+- Hold in capture at TT fell from +7.4 to +4.1 ps on a 1.0 path
+  (`u_delay_lines.u_row3.injector_word[26]` to the BIST done synchronizer's
+  scan input), since the wires around it were routed again; no ECO stage
+  times the routed database before sign-off.
+- `files.synth` of the 1.1 configuration is the 1.0 netlist with the ECO's
+  edits, not the patched RTL's own synthesis, against which `equiv` left 20
+  points undecided on a trial database (design review, E1).
 
 Known weaknesses, each written down and none judged by `signoff`:
 
 - The macros' timing views are typical only and their power is the
   specification's 1.5 mW each, so figures on macro paths, power and IR are
   estimates. The timing models of the block inherit this.
-- Setup in func at SS has +3.3 ps of margin, on the cap ring's mask
-  registers (`runs/worst_paths_run_a0c6e75.rst`), and hold at FF sits at the
-  ECO's 8 ps repair margin.
+- Setup in func at SS has +3.3 ps of margin in 1.0, on the cap ring's mask
+  registers (`runs/worst_paths_run_a0c6e75.rst`), and +9.1 ps in 1.1, on
+  `u_injector.fill[3]` to `u_injector.g_row[3].u_row.generator[126]`; hold
+  at FF sits near the ECO's 8 ps repair margin (+7.0 ps in 1.1).
 - The DRC deck ran on 56 of the die's 280 windows, and 36,798 markers in 17
   rules that stock blocks break too are not judged. 14,351 of them are
   V7.M8.AUX.2, which rose by 6,296 with the added M8 straps' via arrays.
