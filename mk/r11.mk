@@ -66,6 +66,11 @@ R11_SPLIT_BUFFER = BUFx4f_ASAP7_75t_SL
 R11_ENV = R11_DIR=$(R11_DIR) START_DB=$(BUILD_DIR)/final.odb START_DIR=$(BUILD_DIR) HOLD_MARGIN=$(R11_HOLD_MARGIN) \
 	R11_SLOW_GATE=$(R11_SLOW_GATE) R11_SPLIT_BUFFER=$(R11_SPLIT_BUFFER)
 R11_SCRIPTS = flow/setup.tcl eco/common.tcl
+# The ECO stages run at a thread count of their own, so that 'make signoff
+# THREADS=12' repeats both releases: the 1.0 flow at 12 threads and the ECO at
+# the 14 of run_r11_7557323. Detailed routing is not the same at another count.
+R11_THREADS ?= 14
+R11_OPENROAD = openroad -no_init -no_splash -threads $(R11_THREADS) -exit
 
 .PHONY: r11-edits r11-functional r11-hold r11-route r11
 
@@ -80,7 +85,7 @@ $(R11_DIR)/edits.key: $(R11_DIR)/1_synth.v $(BUILD_DIR)/final.gds FORCE
 
 $(R11_DIR)/edits.txt: $(R11_DIR)/edits.key
 	@mkdir -p $(R11_LOGS)
-	DB=$(BUILD_DIR)/final.odb DUMP=$(R11_DIR)/start_nets.tsv $(OPENROAD) eco/netlist_dump.tcl > $(R11_LOGS)/edits_dump.log 2>&1 \
+	DB=$(BUILD_DIR)/final.odb DUMP=$(R11_DIR)/start_nets.tsv $(R11_OPENROAD) eco/netlist_dump.tcl > $(R11_LOGS)/edits_dump.log 2>&1 \
 		|| { tail -20 $(R11_LOGS)/edits_dump.log; exit 1; }
 	python3 eco/cone_patch.py --registers $(R11_REGISTERS) --old $(BUILD_DIR)/1_synth.v --new $(R11_DIR)/1_synth.v \
 		--dump $(R11_DIR)/start_nets.tsv --liberty $(R11_LIBERTY) --edits $@.new --summary $(R11_DIR)/edits_summary.txt \
@@ -91,7 +96,7 @@ $(R11_DIR)/functional.key: $(R11_DIR)/edits.txt FORCE
 	$(call stage_key,$< $(R11_SCRIPTS) eco/functional.tcl eco/spares.tcl $(CONSTRAINTS),$(DONT_USE_CELLS) $(R11_HOLD_MARGIN) $(R11_SLOW_GATE) $(R11_SPLIT_BUFFER))
 
 $(R11_DIR)/1_functional.odb: $(R11_DIR)/functional.key
-	$(R11_ENV) TO_STAGE=1_functional $(OPENROAD) eco/functional.tcl > $(R11_LOGS)/1_functional.log 2>&1 \
+	$(R11_ENV) TO_STAGE=1_functional $(R11_OPENROAD) eco/functional.tcl > $(R11_LOGS)/1_functional.log 2>&1 \
 		|| { tail -40 $(R11_LOGS)/1_functional.log; exit 1; }
 
 $(R11_DIR)/hold.key: $(R11_DIR)/1_functional.odb FORCE
@@ -101,16 +106,16 @@ $(R11_DIR)/hold.key: $(R11_DIR)/1_functional.odb FORCE
 # the BIST muxes selected, which the new reg_clk logic does not pass through,
 # so its hold is that of func and is left to sign-off.
 $(R11_DIR)/2_hold.odb: $(R11_DIR)/hold.key
-	$(R11_ENV) MODE=shift FROM_STAGE=1_functional TO_STAGE=2_1_shift $(OPENROAD) eco/hold_mode.tcl > $(R11_LOGS)/2_1_shift.log 2>&1 \
+	$(R11_ENV) MODE=shift FROM_STAGE=1_functional TO_STAGE=2_1_shift $(R11_OPENROAD) eco/hold_mode.tcl > $(R11_LOGS)/2_1_shift.log 2>&1 \
 		|| { tail -40 $(R11_LOGS)/2_1_shift.log; exit 1; }
-	$(R11_ENV) MODE=capture FROM_STAGE=2_1_shift TO_STAGE=2_hold $(OPENROAD) eco/hold_mode.tcl > $(R11_LOGS)/2_2_capture.log 2>&1 \
+	$(R11_ENV) MODE=capture FROM_STAGE=2_1_shift TO_STAGE=2_hold $(R11_OPENROAD) eco/hold_mode.tcl > $(R11_LOGS)/2_2_capture.log 2>&1 \
 		|| { tail -40 $(R11_LOGS)/2_2_capture.log; exit 1; }
 
 $(R11_DIR)/route.key: $(R11_DIR)/2_hold.odb FORCE
 	$(call stage_key,$< $(R11_SCRIPTS) eco/route.tcl)
 
 $(R11_DIR)/3_route.odb: $(R11_DIR)/route.key
-	$(R11_ENV) FROM_STAGE=2_hold TO_STAGE=3_route $(OPENROAD) eco/route.tcl > $(R11_LOGS)/3_route.log 2>&1 \
+	$(R11_ENV) FROM_STAGE=2_hold TO_STAGE=3_route $(R11_OPENROAD) eco/route.tcl > $(R11_LOGS)/3_route.log 2>&1 \
 		|| { tail -40 $(R11_LOGS)/3_route.log; exit 1; }
 
 # GDS by the flow scripts' merge, as for 1.0
@@ -118,7 +123,7 @@ $(R11_DIR)/final.key: $(R11_DIR)/3_route.odb FORCE
 	$(call stage_key,$< $(R11_SCRIPTS) eco/final.tcl)
 
 $(R11_DIR)/final.gds: $(R11_DIR)/final.key
-	$(R11_ENV) FROM_STAGE=3_route $(OPENROAD) eco/final.tcl > $(R11_LOGS)/4_final.log 2>&1 || { tail -40 $(R11_LOGS)/4_final.log; exit 1; }
+	$(R11_ENV) FROM_STAGE=3_route $(R11_OPENROAD) eco/final.tcl > $(R11_LOGS)/4_final.log 2>&1 || { tail -40 $(R11_LOGS)/4_final.log; exit 1; }
 	mkdir -p $(R11_ORFS_RESULTS)
 	cp $(R11_DIR)/final.def $(R11_ORFS_RESULTS)/6_final.def
 	$(R11_ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' > $(R11_LOGS)/4_gds.log 2>&1 || { tail -40 $(R11_LOGS)/4_gds.log; exit 1; }
@@ -128,6 +133,7 @@ $(R11_DIR)/final.gds: $(R11_DIR)/final.key
 # ECO database. A miss of an own check fails unless signoff/pending lists it
 # as r11_KEY.
 R11_SIGNOFF_OUT = build/signoff/$(DESIGN)-r11
+R11_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 R11_OWN = DB=$(abspath $(R11_DIR))/final.odb REPORT_DIR=$(R11_DIR)/reports/own NETLIST=$(R11_DIR)/final.v \
 	CHAINS=$(R11_DIR)/reports/scan_chains.csv SIMS_DIR=$(R11_DIR)/sims BROKEN_DIR=$(R11_DIR)/broken
 R11_OWN_CHECKS = $(OWN_CHECKS) r11-check-scan:scan_check r11-frozen-table-check:frozen_table \
@@ -141,7 +147,7 @@ r11-check-scan:
 
 r11-signoff: views-power r11
 	@failed=0; \
-	signoff run $(R11_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run $(R11_CONFIG) -j $(R11_SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(R11_OWN_CHECKS); do \
 	  target=$${check%%:*}; key=$${check##*:}; \
 	  if $(MAKE) --no-print-directory $$target $(R11_OWN); then \
@@ -192,7 +198,13 @@ R11_VIEWS = BUILD_DIR=$(R11_DIR) HANDOFF_DIR=$(R11_HANDOFF) RUN=$(R11_RUN) SIGNO
 	REPORT_DIR=$(R11_HANDOFF)/work/reports IR_DIR=$(R11_HANDOFF)/work/ir IR_MAPS_DIR=$(R11_HANDOFF)/work/ir \
 	IR_RUN=$(R11_RUN)
 
-.PHONY: r11-views r11-views-compare r11-views-compare-broken
+.PHONY: r11-views r11-views-compare r11-views-compare-broken r11-handoff
+
+# the 1.1 views and their comparison with the 1.0 views; part of 'make signoff'
+r11-handoff:
+	$(MAKE) --no-print-directory r11-views
+	$(MAKE) --no-print-directory r11-views-compare
+	$(MAKE) --no-print-directory r11-views-compare-broken
 
 # The shift IR report and map read the bump points from BUILD_DIR/power_sources.toml,
 # and the ECO keeps the 1.0 grid, so the 1.0 file is linked there. The

@@ -190,7 +190,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make scan-flush four-state-reset bist-netlist` | the netlist simulations on `build/albiorix_ifec/final.v` |
 | `make shift-group-table` | rewrites `doc/shift_groups.csv`, the port shift-group table, from `constraints/shift_groups.tcl` |
 | `make check-scan` | on the first clock-tree database: 16 chains, four groups, chain *c* in group *c* / 4, every port register in its rule's group (part of `make ci`) |
-| `make signoff` | everything above, the whole `signoff` run (`SIGNOFF_FLAGS=--record` or `--release` passed on), the reports and simulations, then `make views`; a miss fails unless `signoff/pending` lists it |
+| `make signoff` | both releases: for 1.0 everything above, the whole `signoff` run (`SIGNOFF_FLAGS=--record` or `--release` passed on), the reports and simulations, then `make views`; for 1.1 `make r11-signoff`, then `make r11-handoff`; a miss fails unless `signoff/pending` lists it. With `-j2` the 1.0 sign-off runs beside the ECO's build; `make -j2 signoff THREADS=12 SIGNOFF_CORES=3 R11_SIGNOFF_CORES=11 SIGNOFF_FLAGS=--release` is the release command (the ECO stages run at `R11_THREADS`, 14, whatever `THREADS` is) |
 | `make views RUN=<run>` | the hand-off views in `build/albiorix_ifec/handoff/` with their manifest: GDS, LEF abstract, netlists, SPEF, func timing models at SS, TT and FF with their check, the SDC of each mode, workload power by group, pin table, shift groups and IR maps (`doc/integration.rst`) |
 | `make gds` | the final stage's GDS |
 | `make ir-maps IR_RUN=<run>` | VDD and VSS drop maps in func (from the sign-off `ir` output) and shift (`make report-ir-shift`), with the worst drop per 48 um tile |
@@ -203,6 +203,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make r11-bench r11-mutants` | `signoff --only lock,design,bench` (and coverage and mutants) of revision 1.1 on the patched copy; `r11-bench` is part of `make ci` |
 | `make r11` | the revision 1.1 ECO on `build/albiorix_ifec/final.odb`: edit list and patched netlist, functional session (cones, sweep, locked legalization, scan join, repair, split read path, spares), hold in shift and capture, route of every signal net from its global route, final database and GDS in `build/r11` |
 | `make r11-signoff` | `signoff` with the 1.1 configuration, then the own checks on the 1.1 database, among them the frozen table against the run and the scan check with the spares outside the chains; part of `make signoff` |
+| `make r11-handoff` | the 1.1 views (`make r11-views`) and their comparison with the 1.0 views (`make r11-views-compare r11-views-compare-broken`); part of `make signoff` |
 | `make r11-bench-1v0` | the 1.0 bench on the 1.1 netlist, for the run record (it must fail only in the changed registers) |
 
 `build/` holds every result and is never committed. A stage is redone when
