@@ -207,7 +207,15 @@ mutants: views-power
 early: views-power
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.odb -j $(SIGNOFF_CORES)
 
-ci: model mutants ci-flow early r11-bench
+# The flow and the early sign-off on its placement run beside the bench runs.
+ci:
+	$(MAKE) --no-print-directory -j2 ci-parts
+
+.PHONY: ci-parts ci-early
+ci-parts: model mutants ci-early r11-bench
+
+ci-early: ci-flow
+	$(MAKE) --no-print-directory early
 
 # The project's own checks run after the sign-off command. A miss fails the
 # target unless signoff/pending lists its key.

@@ -179,7 +179,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command (what `.ci/run` calls): model tests, bench, coverage and mutants under `signoff`, the flow through placement (placed for wire length, to stay near 15 minutes) with the floorplan check, and `signoff --early` on the placed database |
+| `make ci` | the test command (what `.ci/run` calls): model tests, bench, coverage and mutants under `signoff`, the flow through placement (placed for wire length, to stay near 15 minutes) with the floorplan check, and `signoff --early` on the placed database; the flow and the early run go beside the bench runs (`make -j2`), and the revision 1.1 bench (`make r11-bench`) is part of it |
 | `make bench` | `signoff --only lock,design,bench` |
 | `make vectors` | regenerates `tb/vectors` from the model |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and repair |
