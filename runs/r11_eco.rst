@@ -308,3 +308,59 @@ minute after the ``--record`` run and beside it, ended after it::
 Its record check read the row of ``runs/signoff.csv`` that the ``--record``
 run had written minutes before. ``make signoff`` in one piece from a clean
 clone (1.0 from synthesis, then 1.1) was not run for release 1.1.
+
+Clean make signoff of commit f27df54 (first sitting)
+----------------------------------------------------
+
+Commit f27df54 pins the ECO stages at 14 threads (``R11_THREADS``), the count
+of ``run_r11_7557323``, and splits ``make signoff`` into a 1.0 part and a 1.1
+part, so that ``make -j2`` runs the 1.0 sign-off beside the ECO's build; the
+1.1 views and their comparison with 1.0 (``make r11-handoff``) became part of
+it, and ``SIGNOFF_FLAGS=--release`` passes ``--release`` to both sign-off
+runs. No file under ``flow/``, ``constraints/``, ``rtl/``, ``eco/`` or
+``signoff/`` differs between commits 7557323 and f27df54.
+
+It was cloned into an empty folder with an empty ``build/`` and started at
+03:16 UTC as::
+
+    make -j2 signoff THREADS=12 SIGNOFF_CORES=3 R11_SIGNOFF_CORES=11 SIGNOFF_FLAGS=--release
+
+The whole command (1.0 from synthesis, its sign-off, own checks and views,
+then the 1.1 build, sign-off, own checks and views) takes longer than one
+working session on this machine: the 1.0 flow alone took 4 hours 52 minutes, from 03:16 to 08:09 UTC. Stage
+times of the 1.0 flow:
+
+::
+
+    synthesis                                    03:16 to 03:26
+    floorplan, power grid, scan swap             03:26 to 03:28
+    placement and repair                         03:28 to 03:48
+    clock trees, muxes and chains, setup repair  03:48 to 04:13
+    hold, one session a mode                     04:13 to 04:23
+    global route                                 04:23 to 05:00
+    detailed route                               05:00 to 06:27
+    timing ECO, one session a mode               06:27 to 06:39
+    timing ECO route                             06:39 to 08:06
+    final database and GDS                       08:06 to 08:09
+
+Every 1.0 stage log has the byte count of the same log of the 1.0 rebuild
+at commit 3e560b9 (``run_1v0_rebuild``'s database), and the router's
+violation counts per iteration are the same in both (23,265 / 3,832 / 2,996 /
+81 / 5 / 5 / 0 in the route stage, 23,315 / 4,051 / 3,303 / 71 / 2 / 2 / 0 in
+the timing ECO's route). The final DEF, netlist and LEF are equal
+byte for byte to those of that rebuild (sha256), and its GDS has the same
+length and differs in 1,376 bytes, every one of them inside the date fields
+of the library and structure header records (BGNLIB, BGNSTR), by a walk of
+all 12,568,656 records. The 1.0 database therefore rebuilds unchanged from
+synthesis in a clean clone; its sign-off in this command had not ended when
+this was written.
+
+The patched RTL's own synthesis (``build/r11/1_synth.v``) equals that of the
+cached 1.1 build once the ``src`` attributes are left out; those name the
+source files by a path relative to the work folder, which differs.
+
+When this record was written the command was still running, on the 1.0
+sign-off and the ECO's build. Its verdicts were not read, so this sitting
+closes neither configuration; the next one reads them, or runs the same
+command again in the same clone, where every stage whose inputs are
+unchanged is kept by its key.

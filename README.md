@@ -179,7 +179,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command (what `.ci/run` calls): model tests, bench, coverage and mutants under `signoff`, the flow through placement (placed for wire length, to stay near 15 minutes) with the floorplan check, and `signoff --early` on the placed database; the flow and the early run go beside the bench runs (`make -j2`), and the revision 1.1 bench (`make r11-bench`) is part of it |
+| `make ci` | the test command (what `.ci/run` calls): model tests, bench, coverage and mutants under `signoff`, the flow through placement (placed for wire length, to stay near 15 minutes) with the floorplan check, and `signoff --early` on the placed database; the flow and the early run go beside the bench runs (`make -j2`), and the revision 1.1 bench (`make r11-bench`) is part of it. `.ci/run` at commit a511670 in a clean clone, with an empty home folder and at the lowest CPU priority beside a flow run, took 25 minutes, the flow branch (synthesis 9, placement 10) being the longer |
 | `make bench` | `signoff --only lock,design,bench` |
 | `make vectors` | regenerates `tb/vectors` from the model |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and repair |
@@ -236,8 +236,17 @@ signoff/albiorix_ifec-r11.toml --release -j 7` (out folder
 `SIGNOFF PASS` with the release bars (30 passed, record 20 of 20). It ran
 beside the `--record` run, which ended first, so its record check read the
 row that run had just written.
-Not run for 1.1: `make signoff` in one piece from a clean clone; its parts
-ran one by one on this machine's cached build, as listed here.
+Not finished for 1.1: `make signoff` from a clean clone. Commit f27df54
+(the ECO stages pinned at 14 threads, and `make signoff` split so that
+`make -j2` runs the 1.0 sign-off beside the ECO's build) was cloned into an
+empty folder and `make -j2 signoff THREADS=12 SIGNOFF_CORES=3
+R11_SIGNOFF_CORES=11 SIGNOFF_FLAGS=--release` started from synthesis. The
+whole command takes longer than one working session here (the 1.0 flow
+alone took 4 hours 52 minutes). Its 1.0 final DEF, netlist and LEF came out equal
+byte for byte to the rebuild behind `run_1v0_rebuild`, and its GDS differs
+only in the header dates. Its sign-off verdicts had not been
+read when this was written (`runs/r11_eco.rst`, Clean make signoff), so
+both releases keep the runs named above.
 
 Open items of 1.1, each written down:
 
