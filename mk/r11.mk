@@ -63,13 +63,14 @@ R11_HOLD_MARGIN ?= 4
 # the OR3 of the worst 1.0 func path and the buffer that gives it a net of its own
 R11_SLOW_GATE = _115384_
 R11_SPLIT_BUFFER = BUFx4f_ASAP7_75t_SL
-R11_ENV = R11_DIR=$(R11_DIR) START_DB=$(BUILD_DIR)/final.odb START_DIR=$(BUILD_DIR) HOLD_MARGIN=$(R11_HOLD_MARGIN) \
-	R11_SLOW_GATE=$(R11_SLOW_GATE) R11_SPLIT_BUFFER=$(R11_SPLIT_BUFFER)
-R11_SCRIPTS = flow/setup.tcl eco/common.tcl
 # The ECO stages run at a thread count of their own, so that 'make signoff
 # THREADS=12' repeats both releases: the 1.0 flow at 12 threads and the ECO at
-# the 14 of run_r11_7557323. Detailed routing is not the same at another count.
+# the 14 of run_r11_7557323. flow/setup.tcl sets the count from the THREADS
+# variable of the environment, so the stages get it there too.
 R11_THREADS ?= 14
+R11_ENV = R11_DIR=$(R11_DIR) START_DB=$(BUILD_DIR)/final.odb START_DIR=$(BUILD_DIR) HOLD_MARGIN=$(R11_HOLD_MARGIN) \
+	R11_SLOW_GATE=$(R11_SLOW_GATE) R11_SPLIT_BUFFER=$(R11_SPLIT_BUFFER) THREADS=$(R11_THREADS)
+R11_SCRIPTS = flow/setup.tcl eco/common.tcl
 R11_OPENROAD = openroad -no_init -no_splash -threads $(R11_THREADS) -exit
 
 .PHONY: r11-edits r11-functional r11-hold r11-route r11
@@ -85,7 +86,7 @@ $(R11_DIR)/edits.key: $(R11_DIR)/1_synth.v $(BUILD_DIR)/final.gds FORCE
 
 $(R11_DIR)/edits.txt: $(R11_DIR)/edits.key
 	@mkdir -p $(R11_LOGS)
-	DB=$(BUILD_DIR)/final.odb DUMP=$(R11_DIR)/start_nets.tsv $(R11_OPENROAD) eco/netlist_dump.tcl > $(R11_LOGS)/edits_dump.log 2>&1 \
+	THREADS=$(R11_THREADS) DB=$(BUILD_DIR)/final.odb DUMP=$(R11_DIR)/start_nets.tsv $(R11_OPENROAD) eco/netlist_dump.tcl > $(R11_LOGS)/edits_dump.log 2>&1 \
 		|| { tail -20 $(R11_LOGS)/edits_dump.log; exit 1; }
 	python3 eco/cone_patch.py --registers $(R11_REGISTERS) --old $(BUILD_DIR)/1_synth.v --new $(R11_DIR)/1_synth.v \
 		--dump $(R11_DIR)/start_nets.tsv --liberty $(R11_LIBERTY) --edits $@.new --summary $(R11_DIR)/edits_summary.txt \

@@ -359,6 +359,18 @@ The patched RTL's own synthesis (``build/r11/1_synth.v``) equals that of the
 cached 1.1 build once the ``src`` attributes are left out; those name the
 source files by a path relative to the work folder, which differs.
 
+The pin of f27df54 did not hold: ``flow/setup.tcl`` sets the thread count
+from the ``THREADS`` variable of the environment, which the Makefile exports,
+so the functional session reported "Using 12 thread(s)" although started
+with ``-threads 14``. Its log equals that of the 14-thread build but for that
+line, and its removed-cell, start-cell and touched-net lists are equal byte
+for byte. The command was stopped at 08:24, during the ECO's route, and
+commit FIXCOMMIT passes ``THREADS`` at ``R11_THREADS`` to every ECO stage. The
+clone was moved to that commit, the ECO's stages from the functional one
+were removed so that all of them run at 14 threads, and the same command
+started again in the same folder at RESTART UTC, keeping the 1.0 flow and
+the patched RTL's synthesis by their keys.
+
 When this record was written the command was still running, on the 1.0
 sign-off and the ECO's build. Its verdicts were not read, so this sitting
 closes neither configuration; the next one reads them, or runs the same
