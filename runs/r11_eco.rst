@@ -365,10 +365,10 @@ so the functional session reported "Using 12 thread(s)" although started
 with ``-threads 14``. Its log equals that of the 14-thread build but for that
 line, and its removed-cell, start-cell and touched-net lists are equal byte
 for byte. The command was stopped at 08:24, during the ECO's route, and
-commit FIXCOMMIT passes ``THREADS`` at ``R11_THREADS`` to every ECO stage. The
+commit 46ba7c6 passes ``THREADS`` at ``R11_THREADS`` to every ECO stage. The
 clone was moved to that commit, the ECO's stages from the functional one
 were removed so that all of them run at 14 threads, and the same command
-started again in the same folder at RESTART UTC, keeping the 1.0 flow and
+started again in the same folder at 08:26 UTC, keeping the 1.0 flow and
 the patched RTL's synthesis by their keys.
 
 When this record was written the command was still running, on the 1.0

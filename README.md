@@ -245,7 +245,7 @@ whole command takes longer than one working session here (the 1.0 flow
 alone took 4 hours 52 minutes). Its 1.0 final DEF, netlist and LEF came out equal
 byte for byte to the rebuild behind `run_1v0_rebuild`, and its GDS differs
 only in the header dates. The ECO's thread pin of f27df54 did not hold
-(`flow/setup.tcl` reads `THREADS` from the environment); commit FIXCOMMIT
+(`flow/setup.tcl` reads `THREADS` from the environment); commit 46ba7c6
 mends it and the command runs again in the same folder, keeping the 1.0
 flow. Its sign-off verdicts had not been
 read when this was written (`runs/r11_eco.rst`, Clean make signoff), so
