@@ -212,7 +212,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-parts
 
 .PHONY: ci-parts ci-early
-ci-parts: model mutants ci-early r11-bench
+ci-parts: model mutants ci-early
 
 ci-early: ci-flow
 	$(MAKE) --no-print-directory early
@@ -226,31 +226,8 @@ OWN_CHECKS = report-utilization:utilization report-slvt:slvt_share \
 	four-state-reset:four_state_reset four-state-reset-broken:four_state_reset \
 	bist-netlist:bist_final_netlist
 
-# 'make -j2 signoff' runs the 1.0 part beside the ECO's build. Each part
-# writes its verdict to a status file and ends without error, so that a miss
-# of one does not stop the other; the signoff target then checks the 1.1
-# views against 1.0 and fails if any part failed.
-SIGNOFF_STATUS = build/signoff/status
-
-.PHONY: signoff-1v0 signoff-r11
-
-signoff: signoff-1v0 signoff-r11
+signoff: views-power final
 	@failed=0; \
-	if $(MAKE) --no-print-directory r11-handoff; then \
-	  echo "revision 1.1 views: pass"; \
-	else \
-	  echo "revision 1.1 views: FAIL"; failed=1; \
-	fi; \
-	for part in 1v0 r11; do \
-	  verdict=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo "no verdict"); \
-	  echo "sign-off part $$part: $$verdict"; \
-	  [ "$$verdict" = pass ] || failed=1; \
-	done; \
-	exit $$failed
-
-signoff-1v0: views-power final
-	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/1v0; \
-	failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	  target=$${check%%:*}; key=$${check##*:}; \
@@ -267,15 +244,7 @@ signoff-1v0: views-power final
 	else \
 	  echo "hand-off views: FAIL"; failed=1; \
 	fi; \
-	if [ $$failed = 0 ]; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/1v0
-
-signoff-r11: views-power r11
-	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/r11; \
-	if $(MAKE) --no-print-directory r11-signoff; then \
-	  echo "revision 1.1: pass"; echo pass > $(SIGNOFF_STATUS)/r11; \
-	else \
-	  echo "revision 1.1: FAIL"; echo fail > $(SIGNOFF_STATUS)/r11; \
-	fi
+	exit $$failed
 
 # project reports and netlist simulations
 include mk/reports.mk
@@ -286,5 +255,3 @@ include mk/ir.mk
 # hand-off views
 include mk/views.mk
 
-# revision 1.1
-include mk/r11.mk

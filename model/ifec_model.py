@@ -182,6 +182,95 @@ def first_start_after(beat, phase):
         candidate += 1
 
 
+# register port
+
+IDENTIFIER = 0x1FEC0101
+REG_PERIOD_PS = 10000
+REG_PHASE_PS = 3000
+RESET_SYNC_EDGES = 2
+STATUS_SYNC_EDGES = (2, 3)
+
+
+def reg_edge_after(time, count=1):
+    """Number of the count-th rising edge of reg_clk after time (ps); edge n is at
+    REG_PHASE_PS + n x REG_PERIOD_PS."""
+    first = (time - REG_PHASE_PS) // REG_PERIOD_PS + 1
+    return first + count - 1
+
+
+def reset_seen(fall):
+    """reg_clk edges at which the register port first sees a clk-domain reset whose rst_n
+    falls at fall: the synchronizer of STATUS bit 2 resolves on the second edge, or on the third."""
+    return tuple(reg_edge_after(fall, count) for count in STATUS_SYNC_EDGES)
+
+
+def reset_unseen(rise, clk_period):
+    """reg_clk edges at which the port stops seeing it. The clk domain leaves reset at the second
+    clk edge after rst_n rises, and that state crosses through the same synchronizer."""
+    release = (rise // clk_period + RESET_SYNC_EDGES) * clk_period
+    return tuple(reg_edge_after(release, count) for count in STATUS_SYNC_EDGES)
+
+
+class CounterPort:
+    """The four counter registers as the register port serves them. A SNAPSHOT acknowledged at a
+    reg_clk edge holds its copy from that edge on. The clear flag is set at the edge at which a
+    clk-domain reset is seen and removed by the next SNAPSHOT acknowledge, and while it is set the
+    reads return zero. A read or SNAPSHOT acknowledged at or before the seen edge comes before
+    the clear, so an acknowledge at the third edge after the fall implies that the synchronizer
+    resolved late."""
+
+    def __init__(self, clk_period):
+        self.clk_period = clk_period
+        self.resets = []
+        self.snapshots = []
+        self.copies = []
+
+    def clk_reset(self, fall, rise):
+        window = (reset_seen(fall), reset_unseen(rise, self.clk_period))
+        self.resets.append(window)
+        return window
+
+    def snapshot(self, acknowledge, values):
+        self.snapshots.append((acknowledge, values))
+
+    def copy(self, request, values):
+        """A SNAPSHOT cut by reg_rst_n after its request rose at edge request. The held words take
+        its copy by the next edge, and with no acknowledge the clear stays as it is."""
+        self.copies.append((request + 1, values))
+
+    @staticmethod
+    def last_before(entries, edge):
+        found = (None, None)
+        for taken, values in entries:
+            if taken < edge and (found[0] is None or taken > found[0]):
+                found = (taken, values)
+        return found
+
+    def held(self, edge):
+        """Edge and copy of the last SNAPSHOT acknowledged or cut after its request rose,
+        before edge."""
+        return self.last_before(self.snapshots + self.copies, edge)
+
+    def allowed(self, edge):
+        """A clk-side access can be acknowledged at edge unless the reset is seen there for certain."""
+        return not any(seen[1] < edge <= unseen[0] for seen, unseen in self.resets)
+
+    def cleared(self, edge):
+        copy_edge = self.last_before(self.snapshots, edge)[0]
+        for seen, _ in self.resets:
+            if seen[1] < edge and (copy_edge is None or copy_edge <= seen[1]):
+                return True
+        return False
+
+    def read(self, edge):
+        """Counter words of a read acknowledged at edge, or None where no read can be acknowledged."""
+        if not self.allowed(edge):
+            return None
+        if self.cleared(edge):
+            return (0, 0, 0, 0)
+        return self.held(edge)[1]
+
+
 # unit model
 
 @dataclass

@@ -2,11 +2,11 @@ import random
 
 import decoder_words as decoder_search
 import ifec_model as model
-from gen_vectors import (APPLY, BIST_STATUS, FLAG_ABORTABLE, FLAG_DONE_OR_ZERO, FLAG_HOLD, ID_VALUE,
-                         INJECT_BURST, INJECT_CAP, INJECT_CONTROL, INNER_CONTROL, PERIOD_PS,
-                         REG_PERIOD_PS, REG_PHASE_PS, REGISTER_DEFAULT, SEED, START_RESET_PS, STATUS, Scenario,
-                         drive_time, edges_upto, first_slot_after, pack_reliabilities, reg_edge_time,
-                         slot_time)
+from gen_vectors import (APPLY, BIST_STATUS, CORRECTED, FLAG_ABORTABLE, FLAG_DONE_OR_ZERO, FLAG_HOLD,
+                         ID_VALUE, INJECT_BURST, INJECT_CAP, INJECT_CONTROL, INNER_CONTROL, PERIOD_PS,
+                         REG_PERIOD_PS, REG_PHASE_PS, REGISTER_DEFAULT, SEED, SLOT_PS, START_RESET_PS, STATUS,
+                         Scenario, drive_time, edge_time, edges_upto, first_slot_after, pack_reliabilities,
+                         reg_edge_time, slot_time)
 
 LANE = 0.834
 
@@ -282,7 +282,8 @@ def reset_clk():
     edge = sc.traffic(edge, 350, LANE)
     values = {INJECT_CONTROL: control(1, 150), INJECT_CAP: 0x3FF, SEED: sc.rng.getrandbits(32),
               INNER_CONTROL: inner(1, 70, 1)}
-    sc.end = final_apply_and_drain(sc, edge, values, 450)
+    edge = final_apply_and_drain(sc, edge, values, 450)
+    sc.end = clear_after_clk_reset(sc, edge)
     return sc
 
 
@@ -317,7 +318,8 @@ def reset_reg():
     edge = sc.traffic(edge, 350, LANE)
     values = {INJECT_CONTROL: control(1, 140), INJECT_CAP: 9, SEED: sc.rng.getrandbits(32),
               INNER_CONTROL: inner(1, 30, 2)}
-    sc.end = final_apply_and_drain(sc, edge, values, 450)
+    edge = final_apply_and_drain(sc, edge, values, 450)
+    sc.end = clear_after_reg_reset(sc, edge)
     return sc
 
 
@@ -354,8 +356,312 @@ def reset_both():
     edge = sc.traffic(edge, 350, LANE)
     values = {INJECT_CONTROL: control(1, 100), INJECT_CAP: 0x3FF, SEED: sc.rng.getrandbits(32),
               INNER_CONTROL: inner(1, 200, 1)}
-    sc.end = final_apply_and_drain(sc, edge, values, 450)
+    edge = final_apply_and_drain(sc, edge, values, 450)
+    sc.end = clear_after_both_resets(sc, edge)
     return sc
+
+
+# counter clear (revision 1.1)
+
+def edge_for_cycle(cycle):
+    """An edge from which an access is issued in reg_clk cycle cycle."""
+    return edges_upto(slot_time(cycle)) - 1
+
+
+def fall_between(cycle, low, high):
+    """Edge whose drive time, where rst_n falls, lies low to high ps after reg_clk edge cycle and
+    clear of every reg_clk edge and request slot, or None."""
+    edge = edges_upto(reg_edge_time(cycle) + low) + 1
+    while drive_time(edge) <= reg_edge_time(cycle) + high:
+        phase = (drive_time(edge) - REG_PHASE_PS) % REG_PERIOD_PS
+        if drive_time(edge) >= reg_edge_time(cycle) + low and min(
+                phase, REG_PERIOD_PS - phase, abs(phase - SLOT_PS)) >= 100:
+            return edge
+        edge += 1
+    return None
+
+
+def settled_snapshot(sc, edge, beats=16):
+    """Soft beats without markers move the corrected and uncorrectable counts, and a SNAPSHOT
+    takes them once they stand still. Returns the edge of the copy."""
+    edge = sc.traffic(edge, beats, 1.0, "soft")
+    copy = edge + 60
+    sc.snapshot(copy, note="snapshot of settled counts")
+    return copy
+
+
+def quiet_reload(sc, rise):
+    """Reload after a clk reset, with injection and the inner mask off, and reads of the cleared
+    counters while the counts since the reset stay zero. Returns the next free edge."""
+    first = sc.first_sample_after(rise)
+    sc.reload(first, first + 150, rule="free", note="reload after reset")
+    sc.port_free_cycle = max(sc.port_free_cycle, first_slot_after(rise) + 3)
+    sc.read_counters(first + 40, first + 30, quiet=(25, 200))
+    return first + 300
+
+
+def read_race(sc, edge, low, high, behind_snapshot=False):
+    """A CORRECTED read, alone or right behind a SNAPSHOT, with rst_n falling low to high ps after
+    the reg_clk edge of its issue (of the SNAPSHOT's issue when behind one)."""
+    copy = settled_snapshot(sc, edge)
+    cycle = sc.port_free_cycle + 1
+    while fall_between(cycle, low, high) is None:
+        cycle += 1
+    start = edge_for_cycle(cycle)
+    if behind_snapshot:
+        sc.snapshot(start, critical=True, note="snapshot ahead of a read")
+        sc.race_read(start, CORRECTED, copy, critical=False)
+    else:
+        sc.race_read(start, CORRECTED, copy)
+    fall = fall_between(cycle, low, high)
+    rise = sc.reset("clk", fall)
+    sc.race(drive_time(fall), rise, 2 if behind_snapshot else 1)
+    return quiet_reload(sc, rise)
+
+
+def snapshot_race(sc, edge, low, high):
+    """A SNAPSHOT write with rst_n falling low to high ps after the reg_clk edge of its issue."""
+    settled_snapshot(sc, edge)
+    cycle = sc.port_free_cycle + 1
+    while fall_between(cycle, low, high) is None:
+        cycle += 1
+    sc.snapshot(edge_for_cycle(cycle), critical=True, note="snapshot meets rst_n")
+    fall = fall_between(cycle, low, high)
+    rise = sc.reset("clk", fall)
+    sc.race(drive_time(fall), rise)
+    return quiet_reload(sc, rise)
+
+
+def first_cycle_reads(sc, edge, identifier_first):
+    """Reads issued in the first reg_clk cycle after rst_n rises, with a nonzero snapshot held."""
+    copy = settled_snapshot(sc, edge)
+    sc.read_counters(copy + 40, copy, quiet=(40, 300))
+    fall = edge_for_cycle(sc.port_free_cycle + 2)
+    rise = sc.reset("clk", fall)
+    start = edge_for_cycle(first_slot_after(rise))
+    if identifier_first:
+        sc.read(start, 0x00, ID_VALUE, critical=True, note="ID in the first cycle after rst_n")
+        sc.race_read(start, CORRECTED, copy, critical=False)
+        sc.race(drive_time(fall), rise)
+    else:
+        sc.race_read(start, CORRECTED, copy)
+        sc.race(drive_time(fall), rise)
+        sc.read(start, 0x00, ID_VALUE)
+    return quiet_reload(sc, rise)
+
+
+def without_markers(sc, edge):
+    """Clean full-rate beats without markers end the lock, and the lines drain."""
+    sc.transmitter.markers = False
+    edge = sc.traffic(edge, 200, 1.0, "clean")
+    return edge + 600
+
+
+def clk_reset_in_traffic(sc, edge):
+    """rst_n alone in counting traffic: the counters read zero until the next SNAPSHOT, which
+    then gives the counts since the reset."""
+    start = edge
+    edge = sc.traffic(edge, 800, LANE)
+
+    # a missing row 2 marker gives a framing error ahead of the snapshot
+    missing = max(beat for beat, value in sc.beats.items() if value[0] & 4 and beat < edge - 700)
+    marker, hard, rel = sc.beats[missing]
+    sc.beats[missing] = (marker & ~4, hard, rel)
+    sc.counters_while_counting(edge - 500)
+    fall = edge_with_reg_phase(edge - 30, 5000)
+    rise = sc.reset("clk", fall)
+    sc.beats = {key: value for key, value in sc.beats.items() if key < fall + 10}
+    first = sc.first_sample_after(rise)
+    sc.reload(first, first + 220, note="reload after reset")
+    in_reset = edge_for_cycle(first_slot_after(drive_time(fall) + 24000))
+    sc.read(in_reset, CORRECTED, 0, flags=FLAG_HOLD, critical=True, note="counter read in rst_n")
+    sc.read_counters(first + 100)
+    edge = sc.traffic(first + 320, 700, LANE)
+    sc.read_counters(edge - 350)
+    sc.counters_while_counting(edge - 150)
+    drained = edge + 450
+    sc.idle_snapshot(drained)
+    sc.case("rst_n_mid_traffic", start, drained + 250)
+    return drained + 600
+
+
+def clear_after_clk_reset(sc, edge):
+    edge = clk_reset_in_traffic(sc, edge + 200)
+
+    # injection and the inner mask off, so that the reloads below change no output
+    values = {INJECT_CONTROL: control(0), INNER_CONTROL: inner(0)}
+    number, edge = locked_apply(sc, edge, values, note="injection off")
+    edge = sc.traffic(edge, 450, LANE)
+    sc.read_apply_codeword(edge + 150, number)
+    edge = without_markers(sc, edge + 200)
+
+    start = edge
+    for low, high in ((4000, 6000), (-6000, -4000), (-16000, -14000), (-26000, -24000)):
+        edge = read_race(sc, edge, low, high)
+    for low, high in ((34000, 36000), (44000, 46000), (54000, 56000)):
+        edge = read_race(sc, edge, low, high, behind_snapshot=True)
+    sc.case("read_in_flight_at_rst_n", start, edge - 1)
+
+    start = edge
+    for low, high in ((-6000, -4000), (4000, 6000), (11000, 12500), (14000, 16000), (19100, 19800),
+                      (20300, 21000), (24000, 26000), (34000, 36000)):
+        edge = snapshot_race(sc, edge, low, high)
+    sc.case("snapshot_in_flight_at_rst_n", start, edge - 1)
+
+    start = edge
+    edge = first_cycle_reads(sc, edge, identifier_first=False)
+    edge = first_cycle_reads(sc, edge, identifier_first=True)
+    copy = settled_snapshot(sc, edge)
+    sc.read_counters(copy + 40, copy, quiet=(40, 300))
+    edge = copy + 400
+    sc.case("read_first_cycle_after_rst_n", start, edge)
+    return edge + 100
+
+
+def reg_reset_in_traffic(sc, edge):
+    """reg_rst_n alone in counting traffic leaves the held copy as it is, the first read after
+    the reset returns it, and the next SNAPSHOT gives the counts since the last clk reset."""
+    start = edge
+    edge = sc.traffic(edge, 450, LANE)
+    sc.counters_while_counting(edge - 420)
+
+    # the reload of the defaults lands while row 0 sees no word
+    pause = edge + 1
+    fall = edge_with_reg_phase(pause + 358, 5000)
+    rise = sc.reset("reg", fall)
+    release = edges_upto(rise) + 1
+    sc.reload(release, release + 130, rule="locked", note="defaults after reg reset")
+    assert pause + 396 < release and release + 130 < pause + 396 + 280
+    sc.held_range_reads(edges_upto(slot_time(first_slot_after(rise))) - 1, critical=True,
+                        note="first cycle after reg reset")
+    edge = sc.traffic(pause + 280, 700, LANE)
+    sc.held_range_reads(edge - 500)
+    sc.counters_while_counting(edge - 250)
+    drained = edge + 450
+    sc.idle_snapshot(drained)
+    sc.case("reg_rst_n_mid_traffic", start, drained + 250)
+    return drained + 600
+
+
+def reg_reset_after_snapshot(sc, edge, clk_reset):
+    """A read in the first cycle after reg_rst_n ends returns the held copy, or zero when rst_n
+    came after that copy."""
+    copy = settled_snapshot(sc, edge)
+    sc.read_counters(copy + 40, copy, quiet=(40, 300))
+    fall = edge_for_cycle(sc.port_free_cycle + 2)
+    if clk_reset:
+        rise = sc.reset("clk", fall)
+        first = sc.first_sample_after(rise)
+        sc.reload(first, first + 150, rule="free", note="reload after reset")
+
+        # clean beats let the reload reach every row before the reg reset sends the defaults
+        sc.sparse(first + 160, first + 200, 8)
+        fall = first + 620
+    rise = sc.reset("reg", fall)
+    release = edges_upto(rise) + 1
+    sc.reload(release, release + 250, rule="free", note="defaults after reg reset")
+    start = edges_upto(slot_time(first_slot_after(rise))) - 1
+    if clk_reset:
+        sc.read_counters(start, critical=True)
+    else:
+        sc.read_counters(start, copy, quiet=(40, 300), critical=True)
+    sc.port_free_cycle += 5
+    edge = start + 300
+    copy = settled_snapshot(sc, edge)
+    sc.read_counters(copy + 40, copy, quiet=(40, 300))
+    return copy + 400
+
+
+def snapshot_cut(sc, edge, cycle, clear_set):
+    """A SNAPSHOT with reg_rst_n falling 5 ns into reg_clk cycle cycle of the write, counted from
+    the cycle of its issue, so that its request has risen from cycle 1 on. The soft beats ahead
+    of it move the counts past the last copy. With clear_set an rst_n comes first, else a
+    SNAPSHOT. Clean beats after each reload let it reach every row before the next reset."""
+    if clear_set:
+        rise = sc.reset("clk", edge_for_cycle(sc.port_free_cycle + 2))
+        first = sc.first_sample_after(rise)
+        quiet_reload(sc, rise)
+        sc.sparse(first + 160, first + 200, 8)
+        edge = first + 620
+        last = None
+    else:
+        last = settled_snapshot(sc, edge)
+        sc.read_counters(last + 40, last, quiet=(40, 300))
+        edge = last + 300
+    edge = sc.traffic(edge, 16, 1.0, "soft")
+
+    issue = max(first_slot_after(edge_time(edge + 60)), sc.port_free_cycle)
+    start = edge_for_cycle(issue)
+    sc.snapshot(start, flags=FLAG_ABORTABLE, critical=True, note=f"snapshot, reg reset in cycle {cycle}")
+    sc.checks.append(("counters idle", start, (40, 100)))
+    if last is not None:
+        sc.checks.append(("counts differ", last, start))
+    rise = sc.reset("reg", drive_edge_near(reg_edge_time(issue + cycle) + 5000))
+    release = edges_upto(rise) + 1
+    sc.reload(release, release + 250, rule="free", note="defaults after reg reset")
+    sc.port_free_cycle = max(sc.port_free_cycle, first_slot_after(rise) + 3)
+    sc.counters_after_cut(edge_for_cycle(sc.port_free_cycle))
+    sc.sparse(release + 260, release + 300, 8)
+    return release + 720
+
+
+def clear_after_reg_reset(sc, edge):
+    edge = reg_reset_in_traffic(sc, edge + 200)
+    edge = without_markers(sc, edge)
+    start = edge
+    edge = reg_reset_after_snapshot(sc, edge, clk_reset=False)
+    edge = reg_reset_after_snapshot(sc, edge, clk_reset=True)
+    sc.case("read_first_cycle_after_reg_rst_n", start, edge)
+
+    start = edge
+    for clear_set in (True, False):
+        for cycle in range(4):
+            edge = snapshot_cut(sc, edge, cycle, clear_set)
+    sc.case("snapshot_in_flight_at_reg_rst_n", start, edge)
+    return edge + 100
+
+
+def identifier(sc, edge):
+    """ID in every state of the clk domain."""
+    start = edge
+    sc.read(edge, 0x00, ID_VALUE, note="ID")
+    fall = edge_for_cycle(sc.port_free_cycle + 2)
+    rise = sc.reset("clk", fall)
+    first = sc.first_sample_after(rise)
+    sc.reload(first, first + 150, rule="free", note="reload after reset")
+    sc.read(edge_for_cycle(first_slot_after(drive_time(fall) + 14000)), 0x00, ID_VALUE, critical=True,
+            note="ID in rst_n")
+    sc.read(edge_for_cycle(first_slot_after(rise)), 0x00, ID_VALUE, critical=True,
+            note="ID in the first cycle after rst_n")
+    sc.read(first + 100, STATUS, 0, mask=0x4)
+    sc.read(first + 100, 0x00, ID_VALUE)
+    sc.case("id", start, first + 200)
+    return first + 300
+
+
+def clear_after_both_resets(sc, edge):
+    """Both resets together in counting traffic: the counters read zero once both have ended,
+    until the first SNAPSHOT."""
+    edge = identifier(sc, edge + 200)
+    start = edge
+    edge = sc.traffic(edge, 600, LANE)
+    sc.counters_while_counting(edge - 450)
+    fall = edge - 40
+    sc.reset("clk", fall)
+    rise = sc.reset("reg", fall)
+    sc.beats = {key: value for key, value in sc.beats.items() if key < fall + 10}
+    first = sc.first_sample_after(rise)
+    sc.reload(first, first + 150, rule="unlocked", note="reload after both resets")
+    after = edges_upto(slot_time(first_slot_after(rise))) - 1
+    sc.read_counters(after, critical=True)
+    sc.read(after + 8, 0x00, ID_VALUE)
+    edge = sc.traffic(first + 320, 600, LANE)
+    sc.read_counters(edge - 350)
+    sc.counters_while_counting(edge - 150)
+    drained = edge + 450
+    sc.idle_snapshot(drained)
+    sc.case("both_resets", start, drained + 250)
+    return drained + 400
 
 
 def bist():

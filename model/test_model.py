@@ -208,6 +208,71 @@ def test_burst_positions():
         assert 8 <= position <= 13
 
 
+# register port
+
+def test_identifier():
+    assert model.IDENTIFIER >> 16 == 0x1FEC
+    assert model.IDENTIFIER >> 8 & 0xFF == 1
+    assert model.IDENTIFIER & 0xFF == 1
+
+
+def test_reset_seen_and_unseen():
+    # reg_clk edges at 3, 13, 23 ns and on; rst_n falls at 4 ns, so edges 2 and 3 can see it
+    assert model.reg_edge_after(13000) == 2
+    assert model.reset_seen(4000) == (2, 3)
+    # rst_n rises at 54 ns; the clk reset synchronizer releases at clk edge 59 (55.519 ns), and
+    # the port stops seeing the reset at edge 7 (73 ns) or 8
+    assert model.reset_unseen(54000, 941) == (7, 8)
+
+
+def test_counter_clear():
+    port = model.CounterPort(941)
+    held = (5, 6, 7, 8)
+    port.snapshot(1, held)
+    seen, unseen = port.clk_reset(4000, 54000)
+    assert (seen, unseen) == ((2, 3), (7, 8))
+
+    # at or before the seen edge the held words, the third edge only with a late synchronizer
+    assert port.read(2) == held
+    assert port.read(3) == held
+
+    # no clk-side acknowledge while the reset is seen for certain, zero once it is no longer seen
+    assert port.read(4) is None
+    assert port.read(7) is None
+    assert port.read(8) == (0, 0, 0, 0)
+    assert port.read(30) == (0, 0, 0, 0)
+
+    # a SNAPSHOT that waited through the reset ends the clear with its own copy
+    port.snapshot(12, (1, 0, 0, 0))
+    assert port.read(12) == (0, 0, 0, 0)
+    assert port.read(13) == (1, 0, 0, 0)
+
+
+def test_snapshot_at_the_seen_edge():
+    # the copy was taken before the reset, and the clear set at the same edge wins
+    port = model.CounterPort(941)
+    port.snapshot(1, (5, 6, 7, 8))
+    port.clk_reset(4000, 54000)
+    port.snapshot(2, (9, 9, 9, 9))
+    assert port.read(3) == (9, 9, 9, 9)
+    assert port.read(9) == (0, 0, 0, 0)
+
+
+def test_snapshot_cut_by_reg_reset():
+    # a request that rose before reg_rst_n fell leaves its copy, hidden while the clear is set
+    port = model.CounterPort(941)
+    port.snapshot(1, (5, 6, 7, 8))
+    port.copy(10, (9, 9, 9, 9))
+    assert port.read(11) == (5, 6, 7, 8)
+    assert port.read(12) == (9, 9, 9, 9)
+
+    port.clk_reset(204000, 254000)
+    port.copy(40, (3, 3, 3, 3))
+    assert port.read(42) == (0, 0, 0, 0)
+    port.snapshot(50, (4, 4, 4, 4))
+    assert port.read(51) == (4, 4, 4, 4)
+
+
 if __name__ == "__main__":
     failures = 0
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
