@@ -95,13 +95,14 @@ $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/cts.key
 
 # hold in the test modes, one session a mode
 $(BUILD_DIR)/hold.key: $(BUILD_DIR)/6_cts.odb FORCE
-	$(call stage_key,$< flow/setup.tcl flow/hold_mode.tcl $(ALL_CONSTRAINTS),$(DONT_USE_CELLS))
+	$(call stage_key,$< flow/setup.tcl flow/hold_mode.tcl flow/edit.tcl flow/spares.tcl $(ALL_CONSTRAINTS),$(DONT_USE_CELLS))
 
 $(BUILD_DIR)/6_hold.odb: $(BUILD_DIR)/hold.key
 	MODE=func FROM_STAGE=6_cts TO_STAGE=6_4_func $(OPENROAD) flow/hold_mode.tcl > $(LOGS)/6_4_func.log 2>&1 || { tail -40 $(LOGS)/6_4_func.log; exit 1; }
 	MODE=bist FROM_STAGE=6_4_func TO_STAGE=6_5_bist $(OPENROAD) flow/hold_mode.tcl > $(LOGS)/6_5_bist.log 2>&1 || { tail -40 $(LOGS)/6_5_bist.log; exit 1; }
 	MODE=shift FROM_STAGE=6_5_bist TO_STAGE=6_6_shift $(OPENROAD) flow/hold_mode.tcl > $(LOGS)/6_6_shift.log 2>&1 || { tail -40 $(LOGS)/6_6_shift.log; exit 1; }
-	MODE=capture FROM_STAGE=6_6_shift TO_STAGE=6_hold $(OPENROAD) flow/hold_mode.tcl > $(LOGS)/6_7_capture.log 2>&1 || { tail -40 $(LOGS)/6_7_capture.log; exit 1; }
+	MODE=capture FROM_STAGE=6_6_shift TO_STAGE=6_7_capture $(OPENROAD) flow/hold_mode.tcl > $(LOGS)/6_7_capture.log 2>&1 || { tail -40 $(LOGS)/6_7_capture.log; exit 1; }
+	FROM_DB=$(BUILD_DIR)/6_7_capture.odb TO_DB=$(BUILD_DIR)/6_hold.odb $(OPENROAD) flow/spares.tcl > $(LOGS)/6_8_spares.log 2>&1 || { tail -40 $(LOGS)/6_8_spares.log; exit 1; }
 
 $(BUILD_DIR)/route.key: $(BUILD_DIR)/6_hold.odb FORCE
 	$(call stage_key,$< flow/setup.tcl flow/route.tcl flow/detail_route.tcl $(CONSTRAINTS),$(DONT_USE_CELLS))

@@ -1,4 +1,4 @@
 source constraints/func.sdc
 
-# the march test drives every macro input through the bist muxes
-set_case_analysis 1 [get_ports bist_en]
+# bist_en is timed as a clk input in both modes, so the march paths through
+# the bist muxes are timed in func as well and this mode adds no constraint

@@ -7,13 +7,11 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# test_mode is low outside scan, so the reset synchronizers and the macro
-# write enables are live
+# test_mode is low outside scan and changes only with every clock held low,
+# so the reset synchronizers and the macro write enables are live
 set_case_analysis 0 [get_ports test_mode]
 # shift is off, so every leaf clock mux passes the functional tree
 set_case_analysis 0 [get_ports scan_en]
-# the macros take their inputs from the data path, not from the bist muxes
-set_case_analysis 0 [get_ports bist_en]
 
 source /opt/signoff/sdc.tcl
 
@@ -25,6 +23,8 @@ set_output_delay {*}$outside -max 420 [get_ports out_*]
 set_output_delay {*}$outside -min 0 [get_ports out_*]
 
 # test ports
+# bist_en starts and ends a BIST run with clk running, so it is timed from its
+# pin like the data inputs and is left free of case analysis
 set test_inputs [get_ports {test_mode scan_en scan_clk* scan_in* bist_en}]
 set test_outputs [get_ports {scan_out* bist_done bist_fail}]
 set_input_delay {*}$outside -max [expr {0.4 * $period}] $test_inputs

@@ -194,7 +194,7 @@ report_state "after repair"
 set ::r11_session 1
 set r11_start $start
 set r11_report_dir $report_dir
-source eco/spares.tcl
+source flow/spares.tcl
 set start $r11_start
 set report_dir $r11_report_dir
 foreach inst [$block getInsts] {

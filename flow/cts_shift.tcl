@@ -176,12 +176,12 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
-# The test pins are held by case analysis in every mode, and repair_design
-# leaves constant nets alone, so scan_en (about 10,000 loads), test_mode and
-# bist_en are buffered with the case analysis lifted.
-unset_case_analysis [get_ports {test_mode scan_en bist_en}]
+# scan_en (about 10,000 loads) and test_mode are held by case analysis in
+# every mode, and repair_design leaves constant nets alone, so they are
+# buffered with the case analysis lifted.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en bist_en}]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 check_placement
 

@@ -11,7 +11,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Every switching port gets a buffer. buffer_ports skips the inputs held by
 # case analysis, so those are buffered one by one.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-foreach port {test_mode scan_en bist_en} {
+foreach port {test_mode scan_en} {
   set net [[$block findBTerm $port] getNet]
   if {[llength [$net getITerms]] > 0} {
     insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${port}_buffer

@@ -94,7 +94,7 @@ $(R11_DIR)/edits.txt: $(R11_DIR)/edits.key
 	mv $@.new $@
 
 $(R11_DIR)/functional.key: $(R11_DIR)/edits.txt FORCE
-	$(call stage_key,$< $(R11_SCRIPTS) eco/functional.tcl eco/spares.tcl $(CONSTRAINTS),$(DONT_USE_CELLS) $(R11_HOLD_MARGIN) $(R11_SLOW_GATE) $(R11_SPLIT_BUFFER))
+	$(call stage_key,$< $(R11_SCRIPTS) eco/functional.tcl flow/spares.tcl $(CONSTRAINTS),$(DONT_USE_CELLS) $(R11_HOLD_MARGIN) $(R11_SLOW_GATE) $(R11_SPLIT_BUFFER))
 
 $(R11_DIR)/1_functional.odb: $(R11_DIR)/functional.key
 	$(R11_ENV) TO_STAGE=1_functional $(R11_OPENROAD) eco/functional.tcl > $(R11_LOGS)/1_functional.log 2>&1 \

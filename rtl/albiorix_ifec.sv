@@ -262,7 +262,6 @@ module albiorix_ifec
     .clk_in_reset(~clk_rst_n),
     .phase_locked(phase_locked),
     .bist_done(bist_done),
-    .bist_fail(bist_fail),
     .bist_fail_mask(bist_fail_mask_enabled)
   );
 
@@ -285,8 +284,7 @@ module albiorix_ifec
 
   assign bist_done = bist_finished & bist_en;
   assign bist_fail = bist_failed & bist_en;
-  // The mask reaches the register file gated by bist_en, as done and fail
-  // do, so that outside BIST it is a constant and not a live crossing.
+  // the mask reaches the register file gated by bist_en, as done does
   assign bist_fail_mask_enabled = bist_fail_mask & {ROWS*COLUMNS{bist_en}};
 
   // scan chains are stitched after synthesis

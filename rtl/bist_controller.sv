@@ -114,13 +114,22 @@ module bist_controller (
     if (!rst_n || !bist_en) begin
       done <= 1'b0;
       fail <= 1'b0;
-      fail_mask <= '0;
     end else if (compare_enable) begin
-      fail_mask <= fail_mask | mismatch;
       fail <= fail | (|mismatch);
       if (compare_last) begin
         done <= 1'b1;
       end
+    end
+  end
+
+  // The register port takes the mask through the done synchronizer and may
+  // be doing so as rst_n falls, so the mask is cleared when a run starts and
+  // not by the reset.
+  always_ff @(posedge clk) begin
+    if (!bist_en || (rst_n && !active)) begin
+      fail_mask <= '0;
+    end else if (rst_n && compare_enable) begin
+      fail_mask <= fail_mask | mismatch;
     end
   end
 

@@ -189,12 +189,10 @@ module injector
       forced <= 1'b0;
       targeted <= 1'b0;
       target <= '0;
-      apply_codeword <= '0;
     end else begin
       if (land) begin
         in_flight <= 1'b1;
         target <= lead_target[5:0];
-        apply_codeword <= locked ? {1'b0, lead_target} : 17'h10000;
       end else if (complete) begin
         in_flight <= 1'b0;
         active_mode <= incoming_mode;
@@ -205,6 +203,14 @@ module injector
       end
       forced <= force_next & ~complete;
       targeted <= targeted_next & ~complete;
+    end
+  end
+
+  // The codeword is held data for the register port, which may be taking it
+  // through its acknowledge synchronizer as rst_n falls, so it has no reset.
+  always_ff @(posedge clk) begin
+    if (rst_n && land) begin
+      apply_codeword <= locked ? {1'b0, lead_target} : 17'h10000;
     end
   end
 

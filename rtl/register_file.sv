@@ -22,7 +22,6 @@ module register_file
   input  logic clk_in_reset,
   input  logic phase_locked,
   input  logic bist_done,
-  input  logic bist_fail,
   input  logic [11:0] bist_fail_mask
 );
 
@@ -322,15 +321,16 @@ module register_file
       bist_status_fail <= 1'b0;
     end else if (!bist_status_done) begin
       bist_status_done <= 1'b1;
-      bist_status_fail <= bist_fail;
+      bist_status_fail <= |bist_fail_mask;
     end
   end
 
   // The mask is taken in the cycle in which the synchronized done is first
   // seen, as the done and fail bits are, and held: the synchronizer's output
   // is then the enable of this crossing, with no register between. The
-  // controller holds its mask from done on. The read multiplexer shows the
-  // mask only while the status is done, so a read returns zero otherwise.
+  // controller holds its mask from done on, through an rst_n, until bist_en
+  // falls. The read multiplexer shows the mask only while the status is done,
+  // so a read returns zero otherwise.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       bist_status_mask <= '0;

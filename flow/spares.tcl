@@ -1,5 +1,5 @@
-# Alone, from FROM_DB to TO_DB; or sourced by the ECO's functional session
-# (eco/functional.tcl), which holds the database and its report folder.
+# after hold repair, from FROM_DB to TO_DB; the revision 1.1 functional ECO
+# session sources it with its own database and report folder
 if {![info exists ::r11_session]} {
   source flow/setup.tcl
   read_db $::env(FROM_DB)
