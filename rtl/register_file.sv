@@ -40,7 +40,7 @@ module register_file
   localparam logic [7:0] ADDRESS_INJECTED = 8'h12;
   localparam logic [7:0] ADDRESS_FRAMING = 8'h13;
   localparam logic [7:0] ADDRESS_BIST_STATUS = 8'h14;
-  localparam logic [31:0] IDENTIFIER = 32'h1fec0101;
+  localparam logic [31:0] IDENTIFIER = 32'h1fec0102;
 
   logic apply_acknowledge_synchronized;
   logic snapshot_acknowledge_synchronized;
