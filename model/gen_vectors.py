@@ -48,6 +48,8 @@ FLAG_RANGE_SNAPSHOT = 8
 FLAG_DONE_OR_ZERO = 16
 FLAG_RACE = 32
 FLAG_CUT = 64
+FLAG_EITHER = 128
+FLAG_NEAR_RESET = 256
 
 # a SNAPSHOT not acknowledged by this many reg_clk cycles after its issue is late
 SNAPSHOT_CYCLES = 12
@@ -191,6 +193,7 @@ class Scenario:
         self.transmitter = Transmitter(self.rng)
         self.beats = {}
         self.resets = []
+        self.done_resets = []
         self.bist = []
         self.test = []
         self.accesses = []
@@ -229,8 +232,9 @@ class Scenario:
 
     # resets and BIST
 
-    def reset(self, kind, edge, duration=RESET_PS):
-        fall = drive_time(edge)
+    def reset(self, kind, edge, duration=RESET_PS, delay=0):
+        assert 0 <= delay < PERIOD_PS
+        fall = drive_time(edge) + delay
         rise = fall + duration
         self.resets.append((kind, edge, duration, fall, rise))
         if kind == "reg":
@@ -251,6 +255,11 @@ class Scenario:
 
     def reg_release_cycle(self, rise):
         return first_slot_after(rise) + 2
+
+    def reset_after_done(self, edge, delay, duration=RESET_PS):
+        """rst_n that the bench drives delay ps after the first rise of bist_done from edge on.
+        The model does not see it, so it belongs in BIST runs without traffic."""
+        self.done_resets.append((edge, duration, delay))
 
     def set_bist(self, edge, level):
         self.bist.append((edge, level))
@@ -573,6 +582,24 @@ def check_scenario(scenario, low, high):
                         killed = any(scenario.clk_reset_low(e) for e in range(transfer.landed_at, edge))
                         if not killed and (done is None or done + 150 > edge):
                             raise SystemExit(f"{name}: apply at {edge} meets transfer {number} still in flight")
+        elif check[0] == "completes at":
+            _, number, edge = check
+            for result in (low, high):
+                if result.transfers[number].complete_edge != edge:
+                    raise SystemExit(f"{name}: transfer {number} completes at {result.transfers[number].complete_edge}, "
+                                     f"not at edge {edge} where its reset was placed")
+        elif check[0] == "completed by":
+            _, number, edge = check
+            for result in (low, high):
+                done = result.transfers[number].complete_edge
+                if done is None or done + 150 > edge:
+                    raise SystemExit(f"{name}: transfer {number} not complete 150 edges before edge {edge} ({done})")
+        elif check[0] == "read before completion":
+            _, number, access = check
+            for result in (low, high):
+                done = result.transfers[number].complete_edge
+                if done is not None and edge_time(done) <= reg_edge_time(access.last_ack):
+                    raise SystemExit(f"{name}: read at {access.edge} may end after transfer {number} completes ({done})")
         elif check[0] == "counts differ":
             _, first, second = check
             if low.counters_at(first)[:2] == low.counters_at(second)[:2]:
@@ -603,9 +630,11 @@ def write_run(scenario, result, directory, quiet):
     (directory / "expected.hex").write_text("\n".join(lines) + "\n")
 
     commands = []
-    for kind, edge, duration, _, _ in scenario.resets:
+    for kind, edge, duration, fall, _ in scenario.resets:
         word = "reset" if kind == "clk" else "regreset"
-        commands.append((edge, 0, f"{word} {edge:06x} {duration:x} 0 0 0 0"))
+        commands.append((edge, 0, f"{word} {edge:06x} {duration:x} {fall - drive_time(edge):x} 0 0 0"))
+    for edge, duration, delay in scenario.done_resets:
+        commands.append((edge, 0, f"donereset {edge:06x} {duration:x} {delay:x} 0 0 0"))
     for edge, level in scenario.bist:
         commands.append((edge, 1, f"bist {edge:06x} {level:x} 0 0 0 0"))
     for edge, level in scenario.test:

@@ -184,7 +184,7 @@ def first_start_after(beat, phase):
 
 # register port
 
-IDENTIFIER = 0x1FEC0101
+IDENTIFIER = 0x1FEC0102
 REG_PERIOD_PS = 10000
 REG_PHASE_PS = 3000
 RESET_SYNC_EDGES = 2

@@ -2,10 +2,11 @@ import random
 
 import decoder_words as decoder_search
 import ifec_model as model
-from gen_vectors import (APPLY, BIST_STATUS, CORRECTED, FLAG_ABORTABLE, FLAG_DONE_OR_ZERO, FLAG_HOLD,
-                         ID_VALUE, INJECT_BURST, INJECT_CAP, INJECT_CONTROL, INNER_CONTROL, PERIOD_PS,
-                         REG_PERIOD_PS, REG_PHASE_PS, REGISTER_DEFAULT, SEED, SLOT_PS, START_RESET_PS, STATUS,
-                         Scenario, drive_time, edge_time, edges_upto, first_slot_after, pack_reliabilities,
+from gen_vectors import (APPLY, APPLY_CODEWORD, BIST_STATUS, CORRECTED, DRIVE_PS, FLAG_ABORTABLE,
+                         FLAG_DONE_OR_ZERO, FLAG_EITHER, FLAG_HOLD, FLAG_NEAR_RESET, ID_VALUE, INJECT_BURST,
+                         INJECT_CAP, INJECT_CONTROL, INNER_CONTROL, PERIOD_PS, RESET_PS, REG_PERIOD_PS,
+                         REG_PHASE_PS, REGISTER_DEFAULT, SEED, SLOT_PS, START_RESET_PS, STATUS, Scenario,
+                         drive_time, edge_time, edges_upto, first_slot_after, pack_reliabilities,
                          reg_edge_time, slot_time)
 
 LANE = 0.834
@@ -177,8 +178,97 @@ def apply_run():
     sc.read(edge - 150, STATUS, 0, mask=0x1)
     drained = edge + 450
     sc.idle_snapshot(drained)
-    sc.end = drained + 400
+    sc.end = reset_after_completion(sc, drained + 700)
     return sc
+
+
+# rst_n just after a transfer completes
+
+RESET_STEPS = 41
+STEP_PS = 1000
+
+# Each fall lies this far past its step, so that step 0 does not meet the clk edge of the
+# completion in simulation.
+STEP_MARGIN_PS = 100
+
+
+def completion_edge(sc, begin, number):
+    """Edge at which transfer number completes, the same for every landing cycle. The model runs
+    from begin, an edge with rst_n low, since that reset clears all state that the transfer meets."""
+    shift = begin - 1
+    beats = {edge - shift: value for edge, value in sc.beats.items() if edge > begin}
+    numbers = [index for index, spec in enumerate(sc.transfers) if spec.low > begin]
+    assert number in numbers and all(sc.transfers[index].after is None for index in numbers)
+    found = set()
+    for variant in ("low", "high"):
+        transfers = []
+        for index in numbers:
+            spec = sc.transfers[index]
+            land = spec.low if variant == "low" else spec.high
+            transfers.append(model.Transfer(spec.settings, land_edge=land - shift))
+        result = model.UnitModel().run(sc.transfers[number].high + 700 - shift, beats,
+                                       lambda edge: sc.clk_reset_low(edge + shift),
+                                       lambda edge: sc.bist_high(edge + shift), transfers)
+        found.add(result.transfers[numbers.index(number)].complete_edge)
+    assert len(found) == 1 and None not in found, f"{sc.name}: transfer {number} completes at {found}"
+    return found.pop() + shift
+
+
+def reset_after_completion(sc, edge):
+    """Locked transfers, each followed by rst_n falling 0 to 40 ns after the edge at which it
+    completes. A read once the reset has ended may return the new target or the value before it,
+    which the resend after the previous reset left as zero with bit 16 set."""
+    start = edge
+    rise = sc.reset("clk", edge)
+    begin = edge
+    first = sc.first_sample_after(rise)
+
+    # Every reload lands with the rows idle. A row that saw a word first would load its
+    # generators at a cycle that depends on the landing, and burst errors take their values
+    # from the generators.
+    reload = sc.reload(first, first + 150, note="reload before the steps")
+    traffic = first + 140
+
+    for step in range(RESET_STEPS):
+        values = {INJECT_BURST: burst(13 * step % 500, 20 + step), INJECT_CAP: 4 + step % 9}
+        if step == 0:
+            values.update({INJECT_CONTROL: control(2), INNER_CONTROL: inner(0)})
+        sc.settings(traffic + 10, values)
+
+        # full rate, with the input held off while the transfer lands
+        pause = sc.traffic(traffic, 150, 1.0)
+        apply = pause + 399
+        sc.checks.append(("handshake idle", apply))
+        number, _ = sc.apply(apply, low=8, high=133, rule="locked", note=f"apply, rst_n {step} ns after completion")
+        sc.read(apply + 20, APPLY_CODEWORD, lambda result, reload=reload: result.transfers[reload].codeword_value,
+                note="value before the transfer")
+        sc.checks.append(("completed by", reload, apply + 20))
+        sc.traffic(pause + 140, 500, 1.0)
+
+        done = completion_edge(sc, begin, number)
+        sc.checks.append(("completes at", number, done))
+        fall = edge_time(done) + STEP_PS * step + STEP_MARGIN_PS
+        fall_edge = (fall - DRIVE_PS) // PERIOD_PS + 1
+        sc.beats = {key: value for key, value in sc.beats.items() if key <= fall_edge}
+        rise = sc.reset("clk", fall_edge, delay=fall - drive_time(fall_edge))
+        begin = edges_upto(fall) + 1
+        first = sc.first_sample_after(rise)
+
+        # read once the clk domain is out of reset, long before the resend can complete
+        sc.read(first, APPLY_CODEWORD, lambda result, number=number: result.transfers[number].codeword_value,
+                flags=FLAG_EITHER, critical=True, note=f"rst_n {step} ns after completion")
+        read = sc.accesses[-1]
+        read.alternate = lambda result, reload=reload: result.transfers[reload].codeword_value
+        read.race = (done, 0, 0)
+        reload = sc.reload(first, first + 150, note="reload after reset")
+        sc.checks.append(("read before completion", reload, read))
+        traffic = first + 140
+
+    edge = sc.traffic(traffic, 300, 1.0)
+    sc.read_apply_codeword(traffic + 600, reload)
+    drained = edge + 450
+    sc.case("rst_n_after_transfer_completes", start, drained)
+    return drained + 100
 
 
 def episodes(sc, edge, kinds, count, spacing=32):
@@ -732,8 +822,38 @@ def bist_status():
         sc.set_bist(fall, 0)
         sc.read(fall + 250, BIST_STATUS, 0, note="status after done clears")
         start = fall + 320
-    sc.end = start + 100
+    sc.end = status_across_reset(sc, start)
     return sc
+
+
+BIST_DONE_LIMIT = 1400
+STATUS_LAG_EDGES = edges_upto(4 * REG_PERIOD_PS) + 1
+RESET_EDGES = edges_upto(RESET_PS) + 1
+STATUS_READS = 80
+
+
+def status_across_reset(sc, start):
+    """BIST runs with rst_n falling 0 to 40 ns after bist_done rises and bist_en held high. The
+    bench times each fall from the rise of bist_done. Reads follow each other from well before
+    done until after the reset, and each shows the stuck macro with done and fail, or zero."""
+    first = start
+    status = 1 << 17 | 1 << 16 | 1 << STUCK_MACRO
+    for step in range(RESET_STEPS):
+        sc.set_bist(start, 1)
+        sc.reset_after_done(start, STEP_PS * step + STEP_MARGIN_PS)
+        for _ in range(STATUS_READS):
+            sc.read(start + 300, BIST_STATUS, status, flags=FLAG_DONE_OR_ZERO | FLAG_NEAR_RESET,
+                    note="status across rst_n")
+
+        # latest edge at which the restarted run can be shown done
+        shown = start + 2 * BIST_DONE_LIMIT + 2 * RESET_EDGES + STATUS_LAG_EDGES
+        sc.read(shown, BIST_STATUS, status, note="done after the restart")
+        fall = shown + 60
+        sc.set_bist(fall, 0)
+        sc.read(fall + 250, BIST_STATUS, 0, note="status after done clears")
+        start = fall + 320
+    sc.case("rst_n_after_bist_done", first, start)
+    return start + 100
 
 
 def markers():

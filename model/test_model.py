@@ -213,7 +213,7 @@ def test_burst_positions():
 def test_identifier():
     assert model.IDENTIFIER >> 16 == 0x1FEC
     assert model.IDENTIFIER >> 8 & 0xFF == 1
-    assert model.IDENTIFIER & 0xFF == 1
+    assert model.IDENTIFIER & 0xFF == 2
 
 
 def test_reset_seen_and_unseen():

@@ -9,6 +9,8 @@ module albiorix_ifec_tb;
   localparam int DONE_OR_ZERO = 16;
   localparam int RACE = 32;
   localparam int CUT = 64;
+  localparam int EITHER = 128;
+  localparam int NEAR_RESET = 256;
   localparam int DRIVE_PS = 188;
   localparam int FIRST_CHECKED_EDGE = 8;
   localparam int BIST_DONE_LIMIT = 1400;
@@ -105,9 +107,11 @@ module albiorix_ifec_tb;
   string event_word[$];
   int event_edge[$];
   longint event_value[$];
+  longint event_delay[$];
   int event_next = 0;
   longint clock_ps = 0;
   longint reg_cycle = -1;
+  longint last_rst_fall_ps = 0;
   longint last_rst_rise_ps = 0;
 
   // counter tracks for reads while counters count
@@ -151,6 +155,9 @@ module albiorix_ifec_tb;
   bit access_after_bist = 0;
   int status_reads = 0;
   int status_reads_after_fall = 0;
+  int done_resets_armed = 0;
+  int done_resets_driven = 0;
+  longint done_reset_fall_ps = 0;
 
   // named cases, each a window of edges with its own verdict
   string case_name[$];
@@ -208,6 +215,10 @@ module albiorix_ifec_tb;
       mismatch($sformatf("%0d expected output beats not reached, next at edge %0d",
                          expected_edge.size() - expected_next, expected_edge[expected_next]));
     end
+    if (done_resets_driven != done_resets_armed) begin
+      mismatch($sformatf("%0d of %0d resets timed from bist_done never fell", done_resets_armed - done_resets_driven,
+                         done_resets_armed));
+    end
     if (status_reads > 0) begin
       $display("%0d of %0d BIST_STATUS reads near the fall of bist_en were issued after it and showed done",
                status_reads_after_fall, status_reads);
@@ -253,13 +264,13 @@ module albiorix_ifec_tb;
   task automatic open_file(string name, output int handle);
     string header;
     int count;
-    handle = $fopen({"build/r11/src/tb/vectors/", test_name, "/", name}, "r");
+    handle = $fopen({"tb/vectors/", test_name, "/", name}, "r");
     if (handle == 0) begin
-      abort_run({"cannot open build/r11/src/tb/vectors/", test_name, "/", name});
+      abort_run({"cannot open tb/vectors/", test_name, "/", name});
     end
     count = $fgets(header, handle);
     if (count == 0 || header.substr(0, 1) != "//") begin
-      abort_run({"build/r11/src/tb/vectors/", test_name, "/", name, " does not start with its comment line"});
+      abort_run({"tb/vectors/", test_name, "/", name, " does not start with its comment line"});
     end
   endtask
 
@@ -342,6 +353,7 @@ module albiorix_ifec_tb;
         event_word.push_back(word);
         event_edge.push_back(int'(fields[0]));
         event_value.push_back(fields[1]);
+        event_delay.push_back(word == "reset" || word == "donereset" ? fields[2] : 0);
         if (word == "end") begin
           end_edge = fields[0];
           if (fields[1] != period_ps) begin
@@ -365,8 +377,11 @@ module albiorix_ifec_tb;
   task automatic timed_events(longint edge_number);
     while (event_next < event_edge.size() && event_edge[event_next] <= edge_number) begin
       if (event_word[event_next] == "reset") begin
-        last_rst_rise_ps = clock_ps + event_value[event_next];
-        pulse_clk_reset(event_value[event_next]);
+        last_rst_fall_ps = clock_ps + event_delay[event_next];
+        last_rst_rise_ps = last_rst_fall_ps + event_value[event_next];
+        pulse_clk_reset(event_value[event_next], event_delay[event_next]);
+      end else if (event_word[event_next] == "donereset") begin
+        reset_after_done(event_value[event_next], event_delay[event_next]);
       end else if (event_word[event_next] == "regreset") begin
         pulse_reg_reset(event_value[event_next]);
       end else if (event_word[event_next] == "bist") begin
@@ -378,10 +393,34 @@ module albiorix_ifec_tb;
     end
   endtask
 
-  task automatic pulse_clk_reset(longint duration_ps);
+  task automatic pulse_clk_reset(longint duration_ps, longint delay_ps);
     fork
       begin
+        if (delay_ps > 0) begin
+          #(delay_ps / 1000.0);
+        end
         rst_n = 1'b0;
+        #(duration_ps / 1000.0);
+        rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic reset_after_done(longint duration_ps, longint delay_ps);
+    done_resets_armed++;
+    done_reset_fall_ps = 64'h7fffffffffffffff - 100000;
+    fork
+      begin
+        longint done_ps;
+        @(posedge bist_done);
+        done_ps = longint'($realtime * 1000.0);
+        #(delay_ps / 1000.0);
+        rst_n = 1'b0;
+        last_rst_fall_ps = done_ps + delay_ps;
+        done_reset_fall_ps = last_rst_fall_ps;
+        last_rst_rise_ps = last_rst_fall_ps + duration_ps;
+        done_resets_driven++;
+        $display("rst_n fell %0.3f ns after bist_done rose at edge %0d", delay_ps / 1000.0, done_ps / period_ps);
         #(duration_ps / 1000.0);
         rst_n = 1'b1;
       end
@@ -451,6 +490,14 @@ module albiorix_ifec_tb;
       if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
         mismatch($sformatf("bist_done %b bist_fail %b outside BIST", bist_done, bist_fail));
       end
+      bist_start = -1;
+      bist_done_seen = 0;
+      bist_late_reported = 0;
+      return;
+    end
+
+    // rst_n with bist_en high restarts the test, and the limit counts from its end
+    if (rst_n !== 1'b1) begin
       bist_start = -1;
       bist_done_seen = 0;
       bist_late_reported = 0;
@@ -629,6 +676,42 @@ module albiorix_ifec_tb;
     end
   endtask
 
+  // After an rst_n that falls just after a transfer completes, APPLY_CODEWORD holds the new
+  // target or the value before it. The read carries the edge of the completion in its first
+  // race field.
+  task automatic check_either();
+    longint completion;
+    string outcome;
+    completion = access_seen_first[access_next];
+    if (reg_rdata === access_data[access_next]) begin
+      outcome = "target";
+    end else if (reg_rdata === access_alternate[access_next]) begin
+      outcome = "previous value";
+    end else begin
+      outcome = "neither";
+      mismatch($sformatf("read of %h after rst_n expected %h or %h observed %h", access_address[access_next],
+                         access_data[access_next], access_alternate[access_next], reg_rdata));
+    end
+    $display("either: rst_n fell %0.3f ns after completion edge %0d, read of %h returned %h (%s)",
+             (last_rst_fall_ps - completion * period_ps) / 1000.0, completion, access_address[access_next],
+             reg_rdata, outcome);
+  endtask
+
+  // status shown from the rise of bist_done to 100 ns after the fall of rst_n
+  task automatic show_status_near_reset();
+    longint now_ps;
+    now_ps = reg_cycle * 10000 + 3000;
+    if (reg_rdata === '0 || bist_en !== 1'b1 || now_ps >= done_reset_fall_ps + 100000) begin
+      return;
+    end
+    if (now_ps < done_reset_fall_ps) begin
+      $display("BIST_STATUS %h at reg_clk cycle %0d, before rst_n fell", reg_rdata, reg_cycle);
+    end else begin
+      $display("BIST_STATUS %h at reg_clk cycle %0d, %0.1f ns after rst_n fell", reg_rdata, reg_cycle,
+               (now_ps - done_reset_fall_ps) / 1000.0);
+    end
+  endtask
+
   task automatic complete_access();
     int kind;
     logic [31:0] low;
@@ -666,15 +749,23 @@ module albiorix_ifec_tb;
         mismatch($sformatf("access to %h acknowledged before rst_n was released", access_address[access_next]));
       end
     end
+    if ((access_flags[access_next] & EITHER) != 0) begin
+      check_either();
+      return;
+    end
     // around the fall of bist_en the status may read as it was in BIST or as zero, never a mix
     if (kind == 1 && (access_flags[access_next] & DONE_OR_ZERO) != 0) begin
       if (reg_rdata !== access_data[access_next] && reg_rdata !== '0) begin
         mismatch($sformatf("read of %h expected %h or zero observed %h", access_address[access_next],
                            access_data[access_next], reg_rdata));
       end
-      status_reads++;
-      if (access_after_bist && reg_rdata[16] === 1'b1) begin
-        status_reads_after_fall++;
+      if ((access_flags[access_next] & NEAR_RESET) != 0) begin
+        show_status_near_reset();
+      end else begin
+        status_reads++;
+        if (access_after_bist && reg_rdata[16] === 1'b1) begin
+          status_reads_after_fall++;
+        end
       end
     end else if (kind == 1 && (reg_rdata & access_mask[access_next]) !== (access_data[access_next] & access_mask[access_next])) begin
       mismatch($sformatf("read of %h expected %h (mask %h) observed %h", access_address[access_next],
