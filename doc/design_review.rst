@@ -216,7 +216,10 @@ lock,design,bench,coverage,mutants`` on commit 0e85c56
        writes (Delay lines, Test mode), and the model follows each word
        through the macros.
      - ``test=bist`` ends with 200 cycles of ``test_mode`` in full-rate
-       traffic. Mutant 13 is caught.
+       traffic. Mutant 13 is caught. Since revision 1.2 the interface lets
+       ``test_mode`` change only with every clock held low, so this stretch
+       checks the model's word rule beyond the interface, as the one test of
+       the macro write hold-off with ``clk`` running.
    * - T2
      - Mutant 102 drops the snapshot request while its write waits. The
        counters are copied a second time about 20 ns after the first, and
@@ -254,8 +257,8 @@ lock,design,bench,coverage,mutants`` on commit 0e85c56
      - none
      - No test within the specification can show it. The rows are at most
        128 beats apart, so the distance stays between -1 and 5 codewords.
-       Only the replays after test mode set them further apart, and the
-       injector is not defined there.
+       Only replays after test mode with ``clk`` running could set them
+       further apart, and the interface does not allow that.
      - Stays as a survivor.
    * - T6
      - Mutant 99 keeps the row 0, column 0 macro reading on every cycle of

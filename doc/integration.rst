@@ -477,9 +477,9 @@ the SDFH cells have only QN. Scan patterns made for 1.0 must be generated
 again for 1.1 from its chain table (``build/r11/reports/scan_chains.csv``).
 The tester runs a scan test in this order:
 
-1. With ``clk`` and ``reg_clk`` held low, raise ``test_mode``. It bypasses the
-   reset synchronizers and holds the macros' write enables low, and it stays
-   high through shift and capture.
+1. With every clock held low, raise ``test_mode``. It bypasses the reset
+   synchronizers and holds the macros' write enables low, and it stays high
+   through shift and capture.
 2. With every clock low, raise ``scan_en`` to enter shift.
 3. Shift with ``scan_clk0`` to ``scan_clk3`` at 4 ns, their rising edges 1 ns
    apart in that order, while ``clk`` and ``reg_clk`` stay low. ``scan_in[c]``
@@ -542,11 +542,14 @@ BIST runs March C- on all twelve macros in parallel on ``clk``:
    Beats sampled while it is high are dropped and the data in the delay lines
    is lost.
 2. Wait for ``bist_done``, which rises within 1,400 cycles.
-3. Read ``bist_fail`` while ``bist_done`` is high. A failing macro is shown in
-   the BIST_STATUS register. Both outputs hold until ``bist_en`` falls and are
-   low outside BIST.
-4. Lower ``bist_en``. The delay lines refill, and the first beat sampled after
-   the fall leaves 398 cycles later.
+3. Read ``bist_fail`` while ``bist_done`` is high. Both outputs hold until
+   ``bist_en`` falls and are low outside BIST.
+4. Read the BIST_STATUS register until its done bit is set. It lags
+   ``bist_done`` by a few ``reg_clk`` cycles (Albiorix-IFEC interface,
+   Registers) and shows the failing macros.
+5. Lower ``bist_en`` only after that read, because lowering it clears
+   BIST_STATUS. The delay lines refill, and the first beat sampled after the
+   fall leaves 398 cycles later.
 
 Spare cells
 -----------

@@ -6,8 +6,9 @@ from the receive DSP, the data output to the transmit precoder, the register
 port and the test pins. Every data pin is synchronous to ``clk``, and every
 register pin to ``reg_clk``.
 
-Revision 1.1 differs from release 1.0 only at the register port. Ports, pins
-and timing budgets are those of 1.0.
+Revision 1.2 differs from revision 1.1 in the points below and keeps its
+ports, pins and register map. Revision 1.1 differs from release 1.0 only at
+the register port.
 
 .. list-table::
    :header-rows: 1
@@ -15,16 +16,32 @@ and timing budgets are those of 1.0.
    * - Item
      - 1.0
      - 1.1
+     - 1.2
    * - ID (0x00)
      - 0x1FEC0100
-     - 0x1FEC0101, with the fields given in the register table
+     - 0x1FEC0101
+     - 0x1FEC0102, with the fields given in the register table
    * - CORRECTED, UNCORRECTABLE, INJECTED, FRAMING (0x10 to 0x13) from
        ``rst_n`` until the first SNAPSHOT after it
      - undefined
      - zero
-   * - requests that meet the counter clear
-     - 
-     - rows added to Requests that meet
+     - zero
+   * - APPLY_CODEWORD after ``rst_n`` just after a transfer completes
+     - can read zero until the resend completes
+     - as 1.0
+     - the target or the previous value (Requests that meet)
+   * - BIST_STATUS after ``rst_n`` just after ``bist_done`` rises
+     - can show done with no failing macro
+     - as 1.0
+     - shows the failing macros
+   * - ``bist_en``
+     - static
+     - static
+     - a ``clk`` input
+   * - ``test_mode``
+     - could change with ``clk`` running
+     - as 1.0
+     - changes only with every clock held low
 
 Ports
 -----
@@ -141,7 +158,8 @@ Ports
      - in
      - static
      - south
-     - scan test: bypasses the reset synchronizers, holds macro writes off
+     - scan test, bypasses the reset synchronizers and holds macro writes
+       off. It changes only with every clock held low
    * - ``scan_en``
      - 1
      - in
@@ -169,7 +187,7 @@ Ports
    * - ``bist_en``
      - 1
      - in
-     - static
+     - clk
      - south
      - runs the memory BIST while high
    * - ``bist_done``
@@ -192,8 +210,7 @@ A line beat is presented on ``in_hard``, ``in_rel`` and ``in_marker`` with
 ``in_valid`` high for one cycle, and is accepted at the rising edge. Gaps of
 any length and pattern are allowed. The output stream is the input stream
 delayed by exactly 398 cycles, with each valid beat decoded, impaired and
-re-encoded as the specification describes. Test mode in traffic breaks this
-for a time (see Requests that meet). ``in_marker`` is read only on
+re-encoded as the specification describes. ``in_marker`` is read only on
 valid beats. While ``out_valid`` is low, ``out_data`` is zero.
 
 The input register first samples a beat at the third rising edge of ``clk``
@@ -238,7 +255,7 @@ Registers
      - read
      - reg
      - [31:16] block code 0x1FEC, [15:8] major revision, [7:0] minor
-       revision; 0x1FEC0101 in revision 1.1
+       revision; 0x1FEC0102 in revision 1.2
      - 
    * - 0x01
      - INJECT_CONTROL
@@ -286,7 +303,8 @@ Registers
      - STATUS
      - read
      - reg
-     - [0] apply in flight or held, [1] phase locked, [2] clk domain in reset
+     - [0] a transfer in flight or held, the resend after either reset
+       included, [1] phase locked, [2] clk domain in reset
      - 0
    * - 0x0B
      - APPLY_CODEWORD
@@ -323,7 +341,8 @@ Registers
      - BIST_STATUS
      - read
      - clk
-     - [11:0] failing macros, bit 3 x row + column, [16] done, [17] fail; all zero while done is low
+     - [11:0] failing macros, bit 3 x row + column, [16] done, [17] fail
+       (any bit of [11:0] set). All zero while done is low
      - 0
 
 Fields not listed read as zero. The settings registers (0x01 to 0x05) are
@@ -333,7 +352,10 @@ From the clk-domain reset until the first SNAPSHOT after it they read zero.
 ``reg_rst_n`` alone leaves them as they are, except where it cuts off a
 SNAPSHOT (see Requests that meet). STATUS bits 1 and 2 pass through
 two-stage synchronizers and lag the clk domain by up to three ``reg_clk``
-cycles.
+cycles. BIST_STATUS is taken at the ``reg_clk`` edge after the one at which
+the synchronizer of ``bist_done`` rises, so it lags ``bist_done`` by up to four
+``reg_clk`` cycles. It is cleared in the same way when ``bist_done`` falls,
+which lowering ``bist_en`` or asserting ``rst_n`` causes.
 
 The register port learns of a clk-domain reset through the synchronizer of
 STATUS bit 2. The reset is seen at the ``reg_clk`` edge at which that
@@ -358,10 +380,11 @@ Requests that meet
      - the shadow register changes, the transfer in flight is unaffected
    * - APPLY while a transfer is in flight
      - acknowledged at once, held, and started when the handshake is idle with
-       the shadow registers of that time; a second held APPLY merges with the
+       the shadow registers of that time. A second held APPLY merges with the
        first
    * - APPLY while the clk domain is in reset
-     - acknowledged at once, and sent after the reset ends
+     - acknowledged at once, and merged into the resend after the reset, or
+       held behind it when a request was already up as the reset came
    * - SNAPSHOT while counters count
      - all four counters are copied in one clk cycle, so they agree with each
        other at that cycle. The copy holds the counts as they stand after the
@@ -369,7 +392,9 @@ Requests that meet
        the snapshot request rises, or after the third edge when its
        synchronizer resolves late. The request rises at the first reg_clk
        edge that samples the write with the previous snapshot finished and
-       the clk domain out of reset. The specification gives the edge at which
+       the clk domain out of reset. A snapshot is finished at the second
+       ``reg_clk`` edge after its write completes, or the third when a
+       synchronizer resolves late. The specification gives the edge at which
        each event enters its count.
    * - any access to a clk-side register during ``rst_n`` low
      - not acknowledged until the clk domain has left reset
@@ -407,21 +432,22 @@ Requests that meet
        served as usual
    * - ``reg_rst_n`` alone in mid-traffic
      - settings return to their defaults and are sent to the clk side, which
-       applies them from the next target codeword; the data stream continues
+       applies them from the next target codeword, and the data stream
+       continues. A transfer that the clk side has captured completes without
+       an acknowledge, and the defaults are captured after it. A request not
+       yet captured is withdrawn. APPLY_CODEWORD reads zero until the
+       defaults' transfer completes
    * - ``rst_n`` alone in mid-traffic
      - the output stops for 398 cycles, the last applied settings are sent
        again, and the register port keeps serving reg-side registers
+   * - ``rst_n`` just after a transfer completes
+     - APPLY_CODEWORD takes its target, or keeps the previous value when the
+       reset clears the acknowledge before the register port has seen it
    * - ``bist_en`` rises in traffic
      - beats sampled while ``bist_en`` is high are dropped, every beat in the
        lines is lost, ``out_valid`` is low after every edge that samples
        ``bist_en`` high, and the first beat sampled after ``bist_en`` falls
        leaves 398 cycles later
-   * - ``test_mode`` high in traffic, with ``scan_en`` low and ``clk``
-       running
-     - no macro is written and the rest of the clk domain runs on. After
-       ``test_mode`` falls, each macro returns the older word of every
-       address that missed its write, so earlier beats leave again, or late,
-       with ``out_valid`` high (specification, Delay lines). The injector is
-       exact again after ``rst_n`` or a BIST run
-   * - ``scan_en`` changes
-     - the tester holds every clock low while it changes
+   * - ``test_mode`` or ``scan_en`` changes
+     - the tester holds ``clk``, ``reg_clk`` and ``scan_clk0`` to
+       ``scan_clk3`` low while it changes

@@ -14,8 +14,10 @@ holds the injection settings and the event counters.
 The block is one flat ASAP7 partition with twelve ``fakeregfile_128x64``
 two-port macros. Ports, registers and the register protocol are given in the
 interface document (Albiorix-IFEC interface). This text describes revision
-1.1, which is made from release 1.0 by an ECO on its routed database
-(Albiorix-IFEC revision 1.1).
+1.2, which is laid out from its RTL with the floorplan, pins and power grid
+of release 1.0. Revision 1.1 was made from 1.0 by an ECO on its routed
+database (Albiorix-IFEC revision 1.1), and 1.2 keeps its register changes and
+spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -23,18 +25,41 @@ interface document (Albiorix-IFEC interface). This text describes revision
    * - Item
      - 1.0
      - 1.1
+     - 1.2
    * - ID register
      - 0x1FEC0100
      - 0x1FEC0101
+     - 0x1FEC0102
    * - counter registers from ``rst_n`` to the first SNAPSHOT after it
      - undefined
      - zero (Counters)
+     - zero
+   * - APPLY_CODEWORD after an ``rst_n`` that falls just after a transfer
+       completes
+     - can read zero until the resend completes
+     - as 1.0
+     - the target or the previous value (Albiorix-IFEC interface, Requests that meet)
+   * - BIST fail mask and BIST_STATUS after an ``rst_n`` that falls just
+       after ``bist_done``
+     - can show done with no failing macro
+     - as 1.0
+     - the failing macros (Memory BIST)
+   * - ``bist_en``
+     - held constant in timing
+     - as 1.0
+     - timed from its pin as a ``clk`` input in func and bist
+   * - ``test_mode`` with ``clk`` running
+     - older words replayed in traffic
+     - as 1.0
+     - changes only with every clock held low
    * - spare cells
      - none
-     - spare groups over the standard-cell area (Spare cells)
-   * - scan chain 2
-     - 1.0 length
-     - one flop longer, with the counter clear flag (Clocking)
+     - spare groups placed by the ECO
+     - the same groups, placed after hold repair (Spare cells)
+   * - scan chains
+     - 1.0 chains
+     - 1.0 chains, chain 2 one flop longer
+     - stitched anew (Clocking)
 
 Data path
 ---------
@@ -286,30 +311,18 @@ Test mode
 ~~~~~~~~~
 
 While ``test_mode`` is high no macro is written. Every register, the address
-count and the fill count step as in func mode, so with ``clk`` running and
-``scan_en`` low the data path runs on with its writes held off. A macro read
-at rising edge *t* returns the word written at the latest edge
-*t* - 127 - 128 *k* (*k* = 0, 1, 2 and so on) that sampled ``test_mode`` low.
-An address that missed its write therefore returns the word written there
-128 or more cycles earlier. The rule holds across a reset or BIST run, so test
-mode soon after one can bring back words written before it.
+count and the fill count still take their next state at each ``clk`` edge,
+which in scan capture is a pulse of the capture clock. A macro read at rising
+edge *t* returns the word written at the latest edge *t* - 127 - 128 *k*
+(*k* = 0, 1, 2 and so on) that sampled ``test_mode`` low. An address that
+missed its write therefore returns the word written there 128 or more cycles
+earlier.
 
-These older words pass the later macros, the injector points and the output
-like any other word, with the valid flag and marker they were written with.
-After test mode in traffic a beat can leave a multiple of 128 cycles late,
-twice or not at all, and the four row words of one output beat can come from
-different beats. A beat sampled at or after the twelfth edge before the first
-edge that samples ``test_mode`` low again is written to every macro after the
-writes resume, and leaves 398 cycles after it was sampled.
-
-The rows count the older words as they count any valid word, so their beat
-numbering no longer agrees and can set them further apart than the 384 beats
-that the injector tracks. Markers then give framing errors and new locks, and
-symbols can be hit at the wrong RS positions. The injector is defined again
-from the next clk-domain reset or BIST run, which restarts the numbering.
-Until then it is defined only while no marker arrives, since it then stays
-unlocked and corrupts nothing. Scan test must therefore be followed by
-``rst_n`` or a BIST run before the unit carries traffic.
+The rule holds between clk-domain resets and between BIST runs, since a BIST
+run writes every address of every macro with its own words. While ``rst_n``
+is low every macro writes address 0 and reads address 1, and the count
+restarts at zero after the reset, so words written before a reset come back
+at other offsets.
 
 RS codeword tracking
 --------------------
@@ -400,10 +413,11 @@ Settings transfer
 -----------------
 
 Settings are written to shadow registers in the reg_clk domain. Writing the
-APPLY register copies them into the applied set in the reg_clk domain, which
-is then transferred to the clk side by a four-phase request and acknowledge
-handshake. An apply written while a transfer is in flight is held and starts
-when the handshake is idle, copying the shadow registers at that time.
+APPLY register starts a transfer of the applied set to the clk side by a
+four-phase request and acknowledge handshake. Each transfer copies the shadow
+registers into the applied set when it starts. An apply written while a
+transfer is in flight is held and starts its transfer when the handshake is
+idle.
 
 The transfer lands when the clk side captures the applied set. If the phase is
 locked, the target codeword N(t) is the first RS codeword that starts in a
@@ -420,16 +434,23 @@ its symbols, so the new set covers that codeword in every row:
 If the phase is not locked when the transfer lands, or the lock is lost or the
 phase changes while a transfer is in flight, every row that has not yet loaded
 its generators loads them before the draw of its next valid word, and every
-symbol uses the new set. The transfer completes when all four rows have
-loaded their generators, and only then is it acknowledged, so a later apply
-waits until the trailing row has reached the target codeword. The
-APPLY_CODEWORD register then holds N(t), or zero with bit 16 set when the
-transfer landed unlocked.
+symbol uses the new set.
+
+A landing uses the lock and phase held before its edge and counts the row 0
+word registered at that edge as passed. A lock or phase change at that edge
+counts as one while the transfer is in flight.
+
+The transfer completes when all four rows have loaded their generators, and
+only then is it acknowledged, so a later apply waits until the trailing row
+has reached the target codeword. The APPLY_CODEWORD register then holds N(t),
+or zero with bit 16 set when the transfer landed unlocked.
 
 After the end of either reset the applied set is sent again by the same
-handshake: the reg_clk reset sets the applied set to its defaults, and the clk
-reset returns the clk side to the defaults until the applied set arrives. The
-shadow registers are never sent without an apply.
+handshake. The reg_clk reset sets the applied set to its defaults, and the
+clk reset returns the clk side to the defaults until the applied set arrives.
+The resend copies the shadow registers only when an apply is held as it
+starts, and that apply is then merged into it. The shadow registers are never
+sent without an apply.
 
 Encoder and inner mask
 ----------------------
@@ -532,10 +553,11 @@ the third rising edge of ``clk`` after ``rst_n`` rises.
      - Clears
    * - ``rst_n``
      - 4 ``reg_clk`` periods (40 ns)
-     - the clk domain: valid flags of the pipeline, fill count, lock, ring
-       counts, counters, generators, applied settings (to defaults until the
-       reload), BIST state. The counter registers read zero until the next
-       SNAPSHOT
+     - the clk domain: valid flags of the pipeline, address count (held at
+       zero), fill count, lock, ring counts, counters, generators, applied
+       settings (to defaults until the reload), the BIST sequence,
+       ``bist_done`` and ``bist_fail``, but not the BIST fail mask (Memory
+       BIST). The counter registers read zero until the next SNAPSHOT
    * - ``reg_rst_n``
      - 4 ``reg_clk`` periods (40 ns)
      - the reg_clk domain: shadow and applied settings, handshakes, the
@@ -584,13 +606,21 @@ macros in parallel through a multiplexer on every macro input: ascending
 write 0, ascending read 0 write 1, ascending read 1 write 0, descending read 0
 write 1, descending read 1 write 0, and ascending read 0, with all-zero and
 all-one words. ``bist_done`` rises within 1,400 cycles of ``bist_en`` rising,
-and ``bist_done`` and ``bist_fail`` hold until ``bist_en`` falls. The
-BIST_STATUS register shows the failing macros. Done, fail and the fail mask
-reach the register file gated by ``bist_en``, so that outside BIST none of
-them is a live crossing into ``reg_clk``; during BIST the register file takes
-fail and mask in the cycle in which its synchronized done first reads high. No data leaves while
-``bist_en`` is high, and after it falls the delay lines refill before valid
-beats leave again.
+and ``bist_done`` and ``bist_fail`` hold until ``bist_en`` falls. ``rst_n``
+clears both, and with ``bist_en`` high it restarts the test when the reset
+ends. ``bist_done`` then rises within 1,400 cycles of the end of the reset.
+No data leaves while ``bist_en`` is high, and after it falls the delay lines
+refill before valid beats leave again.
+
+The controller collects the failing macros in a fail mask, which the
+BIST_STATUS register shows. The mask is cleared when a run starts, at the
+first ``clk`` edge after ``rst_n`` and ``bist_en`` are both high, and while
+``bist_en`` is low. ``rst_n`` does not clear it, so a register port that takes
+the mask as ``rst_n`` falls after ``bist_done`` still gets the failing macros.
+Done and the mask reach the register file gated by ``bist_en``, so that
+outside BIST neither is a live crossing into ``reg_clk``. During BIST the
+register file takes the mask in the cycle in which its synchronized done first
+reads high, and its fail bit is the OR of the mask.
 
 Floorplan
 ---------
@@ -856,10 +886,10 @@ flops' D pins and at the macros' write data.
 Spare cells
 -----------
 
-Revision 1.1 is the tapeout revision, so its layout carries spare cells that a
-later metal-only change can take into use. They are placed after the
-functional ECO cells, in the row space that the 1.0 cells leave free, and no
-1.0 cell moves. Spares are grouped, and every group holds a small set of
+The layout carries spare cells that a later metal-only change can take into
+use. They are placed after hold repair, in the row space that the placed
+cells leave free, so no placed cell moves, and they are routed with the rest
+of the design. Spares are grouped, and every group holds a small set of
 cells with its own tie cells, so that one group can serve a typical fix.
 
 Mix
@@ -912,7 +942,7 @@ its inputs is cut from the tie. Outputs are left open. A group of 13 cells
 covers 1.210 um2, and with the flop 14 cells cover 1.575 um2.
 
 Every spare and every spare tie net is dont_touch, so that the repair steps
-of the ECO neither size nor remove them. The flops are dont_touch as well.
+after placement neither size nor remove them. The flops are dont_touch as well.
 That would keep them out of a clock tree built afterwards, but no tree is
 built after the spares are placed, and the clock of a flop that is taken
 into use is joined to an existing leaf net. The spares are left FIRM, so a
@@ -979,9 +1009,9 @@ Budget
 ~~~~~~
 
 The spares may take at most 1% of the cell area (taps, fill, decap and
-macros aside), about 108 um2 of the 10,808 um2 of release 1.0, and the
-placement stops above it. The groups above hold 57 x 13 + 18 x 14 = 993
-cells, tie cells included, in 57 x 1.210 + 18 x 1.575 = 97.3 um2, which is
-0.90% of the 1.0 cell area. The figures of the revision's own run, per group
-and per tile, are in ``build/r11/reports/spares.txt``, and the place of every
-spare cell in ``build/r11/reports/spares.csv``.
+macros aside) at the stage that places them, and the placement stops above
+it. The groups above hold 57 x 13 + 18 x 14 = 993 cells, tie cells included,
+in 57 x 1.210 + 18 x 1.575 = 97.3 um2, about 0.9% of a cell area near
+10,800 um2. The figures of a run, per group and per tile, are in
+``build/albiorix_ifec/reports/spares.txt``, and the place of every spare
+cell in ``build/albiorix_ifec/reports/spares.csv``.
