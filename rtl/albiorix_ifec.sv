@@ -87,7 +87,6 @@ module albiorix_ifec
   logic bist_finished;
   logic bist_failed;
   logic [ROWS*COLUMNS-1:0] bist_fail_mask;
-  logic [ROWS*COLUMNS-1:0] bist_fail_mask_enabled;
   logic [ROWS*COLUMNS-1:0][WORD_BITS-1:0] memory_read_data;
 
   // resets
@@ -261,8 +260,8 @@ module albiorix_ifec
     .framing_held(framing_held),
     .clk_in_reset(~clk_rst_n),
     .phase_locked(phase_locked),
-    .bist_done(bist_done),
-    .bist_fail_mask(bist_fail_mask_enabled)
+    .bist_done(bist_finished),
+    .bist_fail_mask(bist_fail_mask)
   );
 
   // memory bist
@@ -282,10 +281,11 @@ module albiorix_ifec
     .fail_mask(bist_fail_mask)
   );
 
+  // The register file takes done and the mask from the controller's own
+  // registers, which clear at the clk edge after bist_en falls, so no path
+  // runs from the bist_en pin into the reg_clk domain.
   assign bist_done = bist_finished & bist_en;
   assign bist_fail = bist_failed & bist_en;
-  // the mask reaches the register file gated by bist_en, as done does
-  assign bist_fail_mask_enabled = bist_fail_mask & {ROWS*COLUMNS{bist_en}};
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;

@@ -3,6 +3,7 @@ module cap_ring
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic bist_en,
   input  logic [ROWS-1:0] counted,
   input  logic [ROWS-1:0][SYMBOLS_PER_WORD-1:0] candidates,
   input  logic [ROWS-1:0][4:0] index,
@@ -178,7 +179,11 @@ module cap_ring
   always_ff @(posedge clk) begin
     for (int row = 0; row < ROWS; row++) begin
       for (int symbol = 0; symbol < SYMBOLS_PER_WORD; symbol++) begin
-        mask[row][SYMBOL_BITS*symbol +: SYMBOL_BITS] <= hit[row][symbol] ? error_values[row][symbol] : '0;
+        if (hit[row][symbol] && !bist_en) begin
+          mask[row][SYMBOL_BITS*symbol +: SYMBOL_BITS] <= error_values[row][symbol];
+        end else begin
+          mask[row][SYMBOL_BITS*symbol +: SYMBOL_BITS] <= '0;
+        end
       end
     end
   end
@@ -187,14 +192,16 @@ module cap_ring
   always_ff @(posedge clk) begin
     used_held <= half_used;
     index_held <= half_index;
-    total_held <= total;
+    total_held <= bist_en ? '0 : total;
     cap_held <= cap;
     allocate_index_held <= allocate_index;
     landing_index_held <= landing_index;
   end
 
+  // The lock is clear while bist_en is high, so a landing then takes no target
+  // and the held flags all reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || bist_en) begin
       clear_all_held <= 1'b0;
       allocate_held <= 1'b0;
       landing_held <= 1'b0;

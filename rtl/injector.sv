@@ -64,6 +64,7 @@ module injector
   logic lead_carry;
   logic [15:0] lead_target_next;
   logic [15:0] lead_target_after;
+  logic [15:0] lead_target_counted;
   logic [15:0] lead_target;
   logic [15:0] lead_codeword_after;
   logic [ROWS-2:0][15:0] relocked_next;
@@ -100,8 +101,10 @@ module injector
 
   assign output_open = fill >= OUTPUT_DELAY;
 
-  // a word counts when its beat is still real at the injector register
-  assign counted = point_valid & open & {ROWS{rst_n & ~bist_en}};
+  // A word counts when its beat is still real at the injector register. The
+  // bist_en pin arrives late in the cycle, so it is kept out of counted and
+  // the logic behind it, and each register applies it at its input.
+  assign counted = point_valid & open & {ROWS{rst_n}};
 
   phase_lock u_phase_lock (
     .clk(clk),
@@ -150,7 +153,8 @@ module injector
   assign lead_position_after = lead_carry ? position[0] - 7'd65 : position[0] + 7'd3;
   assign lead_target_next = lead_codeword + {15'd0, position[0] != 7'd0};
   assign lead_target_after = lead_codeword_after + {15'd0, lead_position_after != 7'd0};
-  assign lead_target = counted[0] ? lead_target_after : lead_target_next;
+  assign lead_target_counted = counted[0] ? lead_target_after : lead_target_next;
+  assign lead_target = bist_en ? lead_target_next : lead_target_counted;
   assign landing_target[0] = lead_target_next[5:0];
   assign landing_target[1] = lead_target_after[5:0];
 
@@ -201,8 +205,8 @@ module injector
         active_length <= incoming_length;
         active_cap <= incoming_cap;
       end
-      forced <= force_next & ~complete;
-      targeted <= targeted_next & ~complete;
+      forced <= (bist_en ? force_lost : force_next) & ~complete;
+      targeted <= (bist_en ? target_lost : targeted_next) & ~complete;
     end
   end
 
@@ -266,6 +270,7 @@ module injector
   cap_ring u_cap_ring (
     .clk(clk),
     .rst_n(rst_n),
+    .bist_en(bist_en),
     .counted(counted),
     .candidates(candidates),
     .index(index),

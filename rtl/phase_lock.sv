@@ -79,10 +79,10 @@ module phase_lock
   assign winner[1] = locker[1] & ~locker[0];
   assign winner[2] = locker[2] & ~locker[1] & ~locker[0];
   assign lock_change = |locker;
-  assign locked_next = !bist_en && (lock_change || (locked && !(|miss)));
+  assign locked_next = lock_change || (locked && !(|miss));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (restart) begin
       locked <= 1'b0;
       framing_increment <= '0;
     end else begin

@@ -96,6 +96,8 @@ module row_tracker
   logic load_lost;
   logic load_next;
   logic incoming_low;
+  logic pending_bist;
+  logic load_bist;
 
   logic [5:0] word_next;
   logic [1:0][5:0] word_next_seeded;
@@ -236,6 +238,10 @@ module row_tracker
   assign load_next = lock_change ? pending_next : locked_next ? load_steady : load_lost;
   assign incoming_low = force_steady | reached_low;
 
+  // next load state while bist_en is high, with no word counted and no lock
+  assign pending_bist = land | pending;
+  assign load_bist = pending_bist & (force_lost | (target_lost & reached_last_option[0][0]));
+
   // candidates of the word that arrives next, for each way this cycle can end
   always_comb begin
     word_next = random_next | (loaded ? burst_incoming_next : burst_active_next);
@@ -335,6 +341,10 @@ module row_tracker
       pending <= 1'b0;
       load_now <= 1'b0;
       candidates <= '0;
+    end else if (bist_en) begin
+      pending <= pending_bist;
+      load_now <= load_bist;
+      candidates <= '0;
     end else begin
       pending <= pending_next;
       load_now <= load_next;
@@ -347,7 +357,7 @@ module row_tracker
       for (int index = 0; index < 4; index++) begin
         generator[index] <= generator_load(32'd0, 4 * ROW + index);
       end
-    end else if (counted) begin
+    end else if (counted && !bist_en) begin
       generator <= load_now ? seeded_stepped : stepped;
     end
   end
