@@ -225,7 +225,7 @@ OWN_CHECKS = report-utilization:utilization report-slvt:slvt_share \
 	report-clock-skew:clock_skew_report report-ir-shift:ir_shift \
 	scan-flush:scan_flush scan-flush-broken:scan_flush \
 	four-state-reset:four_state_reset four-state-reset-broken:four_state_reset \
-	bist-netlist:bist_final_netlist
+	bist-netlist:bist_final_netlist check-scan-final:scan_check check-scan-final-broken:scan_check
 
 signoff: views-power final
 	@failed=0; \

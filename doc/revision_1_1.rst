@@ -8,6 +8,14 @@ power grid and clock tree of 1.0 stand, and no 1.0 cell moves. The top level
 exchanges the GDS, netlist, SPEF, Liberty and power views and keeps its
 floorplan, LEF and SDC.
 
+The targets named below (``mk/r11.mk``) build and sign off revision 1.1 at
+commit 50583a4, the last commit whose main sources are those of release 1.0.
+Later commits carry the changes of 1.1 in the main sources, which ``make``
+lays out as revision 1.2 (Albiorix-IFEC specification), so the ECO's scripts
+and patches stay in ``eco/`` outside the build and CI. The spare placement
+and the final scan check of 1.1 are now ``flow/spares.tcl`` and
+``flow/check_scan_final.tcl``.
+
 Changes
 -------
 
@@ -106,7 +114,7 @@ ECO stages
      - fill removed, cones created and joined, dead logic swept, new cells
        placed and legalized with every 1.0 cell locked, the new flop put in a
        scan chain, repair of the new logic, the split load of the slow read
-       path, spare cells (``eco/spares.tcl``), global route of every touched
+       path, spare cells (``flow/spares.tcl``), global route of every touched
        net
    * - hold
      - ``eco/hold_mode.tcl``

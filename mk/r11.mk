@@ -143,7 +143,7 @@ R11_OWN_CHECKS = $(OWN_CHECKS) r11-check-scan:scan_check r11-frozen-table-check:
 .PHONY: r11-signoff r11-check-scan
 
 r11-check-scan:
-	SCAN_DB=$(R11_DIR)/final.odb CHAINS=$(R11_DIR)/reports/scan_chains.csv openroad -no_init -no_splash -threads $(THREADS) -exit eco/check_scan.tcl \
+	SCAN_DB=$(R11_DIR)/final.odb CHAINS=$(R11_DIR)/reports/scan_chains.csv openroad -no_init -no_splash -threads $(THREADS) -exit flow/check_scan_final.tcl \
 		2>&1 | tee $(R11_LOGS)/check_scan.log
 
 r11-signoff: views-power r11

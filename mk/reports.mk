@@ -39,7 +39,7 @@ SHIFT_GROUP_TABLE ?= doc/shift_groups.csv
 BROKEN_DIR ?= $(BUILD_DIR)/broken
 OWN_CHECKS += report-shift-groups-broken:shift_group_share
 
-.PHONY: shift-group-table check-shift-group-table check-shift-group-table-broken report-shift-groups-broken check-scan check-scan-broken
+.PHONY: shift-group-table check-shift-group-table check-shift-group-table-broken report-shift-groups-broken check-scan check-scan-broken check-scan-final check-scan-final-broken
 
 shift-group-table:
 	tclsh scripts/shift_group_table.tcl doc/shift_groups.csv
@@ -71,6 +71,28 @@ report-shift-groups-broken: $(BROKEN_DIR)/port_register_moved.odb
 	  echo "shift_group_share BROKEN PASS (the moved port register fails the check)"; \
 	else \
 	  echo "shift_group_share BROKEN FAIL (the check failed for another reason)"; exit 1; \
+	fi
+
+# chains on the final database, with the spare flops outside every chain
+check-scan-final:
+	SCAN_DB=$(BUILD_DIR)/final.odb CHAINS=$(BUILD_DIR)/reports/scan_chains.csv \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/check_scan_final.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_scan_final.log
+
+check-scan-final-broken:
+	@mkdir -p $(BROKEN_DIR)/final
+	SCAN_DB=$(BUILD_DIR)/final.odb CHAINS=$(BUILD_DIR)/reports/scan_chains.csv \
+	  BROKEN_DB=$(BROKEN_DIR)/final/spare_flop_in_chain.odb BROKEN_CHAINS=$(BROKEN_DIR)/final/scan_chains.csv \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit tests/cases/spare_flop_in_chain.tcl > $(BROKEN_DIR)/final/case.log 2>&1
+	@if SCAN_DB=$(BROKEN_DIR)/final/spare_flop_in_chain.odb CHAINS=$(BROKEN_DIR)/final/scan_chains.csv \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/check_scan_final.tcl > $(BROKEN_DIR)/final/check_scan.log 2>&1; then \
+	  echo "CHECK SCAN FINAL BROKEN FAIL (the stitched spare flop passed)"; exit 1; \
+	fi
+	@grep -v '^\[INFO' $(BROKEN_DIR)/final/check_scan.log
+	@if [ "$$(grep -c '^FAIL:' $(BROKEN_DIR)/final/check_scan.log)" = 1 ] \
+	    && grep -q '^FAIL: [0-9]* spare flops, each outside every chain' $(BROKEN_DIR)/final/check_scan.log; then \
+	  echo "CHECK SCAN FINAL BROKEN PASS (the stitched spare flop fails the spare check alone)"; \
+	else \
+	  echo "CHECK SCAN FINAL BROKEN FAIL (the check failed for another reason)"; exit 1; \
 	fi
 
 # chains and groups on the clock tree's first database, as ci-flow leaves it

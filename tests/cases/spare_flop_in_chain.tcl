@@ -1,6 +1,6 @@
 # The first spare flop stitched into the chain of its nearest chain flop,
 # with the chain table to match, written to BROKEN_DB and BROKEN_CHAINS for
-# the revision 1.1 scan check
+# the final scan check
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 

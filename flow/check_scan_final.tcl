@@ -20,8 +20,8 @@ proc setting {name default} {
   return $default
 }
 
-set scan_db [setting SCAN_DB build/r11/final.odb]
-set chain_file [setting CHAINS build/r11/reports/scan_chains.csv]
+set scan_db [setting SCAN_DB build/albiorix_ifec/final.odb]
+set chain_file [setting CHAINS build/albiorix_ifec/reports/scan_chains.csv]
 foreach file [list $scan_db $chain_file] {
   if {![file exists $file]} {
     puts "FAIL: no $file"

@@ -17,13 +17,33 @@ coloured by unit, the twelve macros, the M8 and M9 straps (cross-hatched)
 and the signal pins on the west, east and south edges (`make
 layout-picture`).
 
+**Revision 1.2** is laid out anew from its RTL (`make final`) with the
+frozen floorplan, pin table and power grid of release 1.0, and carries the
+register changes and spare groups of revision 1.1 (`doc/revision_1_1.rst`).
+It mends two faults of 1.0 and 1.1. APPLY_CODEWORD could read 0x00000 after
+an `rst_n` that fell just after a transfer completed, because the injector
+cleared its held codeword while the register port was taking it through the
+acknowledge synchronizer; the BIST fail mask crossed the same way. Both
+words now keep their value through `rst_n`. And `bist_en`, which starts and
+ends BIST with `clk` running, was held constant by case analysis in every
+mode, so no path from it was timed; it is now timed from its pin as a `clk`
+input in func and bist, against the test pins' outside share (0.4 of the
+period) and a 0 ps minimum, and its logic was restructured so that it acts
+only at the last level before each register. `test_mode` is specified to
+change only with every clock held low. Its ID reads 0x1FEC0102. Revision 1.2
+is **not signed off**: its layout run `run_f9bf364` was started at commit
+f9bf364 and had not finished when this was written (Status).
+
 **Release 1.1**, the current release, is revision 1.1 of commit 7557323,
 run `run_r11_7557323`, made from release 1.0 (commit 073dc07, run
 `run_073dc07`, which stays its base) as an all-layer ECO on the routed 1.0
 database (`doc/revision_1_1.rst`). It changes the register map in two points
 (ID 0x1FEC0101, and the four counter registers read zero from the clk-domain
 reset until the first SNAPSHOT) and adds 993 spare cells in 75 groups for
-later metal-only fixes. `make r11 THREADS=14` built it on the 1.0 database
+later metal-only fixes. Its targets (`make r11`, `make r11-signoff`,
+`make r11-handoff`) build and judge it at commit 50583a4, the last commit
+whose main sources are those of 1.0; later commits carry its changes in the
+main sources. `make r11 THREADS=14` built it on the 1.0 database
 that `make final THREADS=12` rebuilt (whose 1.0 sign-off, `run_1v0_rebuild`,
 gave `SIGNOFF PASS` with every recorded figure equal to `run_073dc07`). With
 its own configuration `signoff/albiorix_ifec-r11.toml`, `signoff run --record`
@@ -31,10 +51,13 @@ gave **`SIGNOFF PASS`** (29 passed, frozen and goals among them: no 1.0 cell
 moved or resized, 1,294 cells added, 252 removed, func setup +9.1 ps at SS
 against 1.0's +3.3 ps), and every own check of `make r11-signoff` passed;
 `signoff run --release` on the same database gave **`SIGNOFF PASS`** (30
-passed, record included).
+passed, record included). Release 1.1 has the two faults that revision 1.2
+mends: its sign-off never timed `bist_en`, and its crossing list called
+`bist_en` static.
 `runs/r11_eco.rst` is the ECO's record, `runs/r11_before_after.rst` its
 before and after figures, `runs/r11_bench.rst` its bench, and
-`doc/integration.rst` says view by view what the top level swaps.
+`doc/integration.rst` at commit 50583a4 says view by view what the top level
+swaps for it.
 
 **Release 1.0**, the base of 1.1, is the design of commit 073dc07, run
 `run_073dc07`. `make
@@ -63,7 +86,7 @@ equivalence points on random cycles, and a func setup margin of +3.3 ps.
 Every 1.1 figure is from `run_r11_7557323`: `signoff run
 signoff/albiorix_ifec-r11.toml --record -j 7` at commit 7557323 on
 `build/r11/final.odb`, the own checks of `make r11-signoff` on the same
-database, and `make r11-views`. The 1.0 figure beside each is from
+database, and `make r11-views` (targets of commit 50583a4). The 1.0 figure beside each is from
 `run_1v0_rebuild` (the same figures as `run_073dc07`). Macro-path timing,
 power and IR rest on the macros' typical-only views and are estimates.
 
@@ -179,7 +202,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command (what `.ci/run` calls): model tests, bench, coverage and mutants under `signoff`, the flow through placement (placed for wire length, to stay near 15 minutes) with the floorplan check, and `signoff --early` on the placed database; the flow and the early run go beside the bench runs (`make -j2`), and the revision 1.1 bench (`make r11-bench`) is part of it. `.ci/run` at commit a511670 in a clean clone, with an empty home folder and at the lowest CPU priority beside a flow run, took 25 minutes, the flow branch (synthesis 9, placement 10) being the longer |
+| `make ci` | the test command (what `.ci/run` calls): model tests, bench, coverage and mutants under `signoff`, the flow through placement (placed for wire length, to stay near 15 minutes) with the floorplan check, and `signoff --early` on the placed database; the flow and the early run go beside the bench runs (`make -j2`). `.ci/run` at commit a511670 in a clean clone, with an empty home folder and at the lowest CPU priority beside a flow run, took 25 minutes with the revision 1.1 bench run as a part of its own; at later commits that bench is the main bench |
 | `make bench` | `signoff --only lock,design,bench` |
 | `make vectors` | regenerates `tb/vectors` from the model |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and repair |
@@ -190,7 +213,8 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make scan-flush four-state-reset bist-netlist` | the netlist simulations on `build/albiorix_ifec/final.v` |
 | `make shift-group-table` | rewrites `doc/shift_groups.csv`, the port shift-group table, from `constraints/shift_groups.tcl` |
 | `make check-scan` | on the first clock-tree database: 16 chains, four groups, chain *c* in group *c* / 4, every port register in its rule's group (part of `make ci`) |
-| `make signoff` | both releases: for 1.0 everything above, the whole `signoff` run (`SIGNOFF_FLAGS=--record` or `--release` passed on), the reports and simulations, then `make views`; for 1.1 `make r11-signoff`, then `make r11-handoff`; a miss fails unless `signoff/pending` lists it. With `-j2` the 1.0 sign-off runs beside the ECO's build; `make -j2 signoff THREADS=12 SIGNOFF_CORES=3 R11_SIGNOFF_CORES=11 SIGNOFF_FLAGS=--release` is the release command (the ECO stages run at `R11_THREADS`, 14, whatever `THREADS` is) |
+| `make signoff` | everything above, the whole `signoff` run (`SIGNOFF_FLAGS=--record` or `--release` passed on), the reports, netlist simulations and scan checks, then `make views`; a miss fails unless `signoff/pending` lists it. `make signoff THREADS=14 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` is the command of revision 1.2 (the layout stages at 14 threads) |
+| `make check-scan-final check-scan-final-broken` | on the final database: every scan flop but the spares in exactly one chain and every spare flop outside the chains, and the same check on a copy with one spare flop stitched into a chain, which it must fail |
 | `make views RUN=<run>` | the hand-off views in `build/albiorix_ifec/handoff/` with their manifest: GDS, LEF abstract, netlists, SPEF, func timing models at SS, TT and FF with their check, the SDC of each mode, workload power by group, pin table, shift groups and IR maps (`doc/integration.rst`) |
 | `make gds` | the final stage's GDS |
 | `make ir-maps IR_RUN=<run>` | VDD and VSS drop maps in func (from the sign-off `ir` output) and shift (`make report-ir-shift`), with the worst drop per 48 um tile |
@@ -199,12 +223,6 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make report-cells-by-unit` | cells and area by unit and cell kind, on the synthesized netlist and the final database |
 | `make worst-paths SIGNOFF_TIMING=<dir> RECORD_RUN=<run>` | the worst-path record from the sign-off timing reports |
 | `make layout-picture` | `doc/layout.png` from the final database |
-| `make r11-src r11-synth` | revision 1.1: the RTL, model and bench with `eco/*.patch` applied in `build/r11/src`, and the patched RTL's own synthesis |
-| `make r11-bench r11-mutants` | `signoff --only lock,design,bench` (and coverage and mutants) of revision 1.1 on the patched copy; `r11-bench` is part of `make ci` |
-| `make r11` | the revision 1.1 ECO on `build/albiorix_ifec/final.odb`: edit list and patched netlist, functional session (cones, sweep, locked legalization, scan join, repair, split read path, spares), hold in shift and capture, route of every signal net from its global route, final database and GDS in `build/r11` |
-| `make r11-signoff` | `signoff` with the 1.1 configuration, then the own checks on the 1.1 database, among them the frozen table against the run and the scan check with the spares outside the chains; part of `make signoff` |
-| `make r11-handoff` | the 1.1 views (`make r11-views`) and their comparison with the 1.0 views (`make r11-views-compare r11-views-compare-broken`); part of `make signoff` |
-| `make r11-bench-1v0` | the 1.0 bench on the 1.1 netlist, for the run record (it must fail only in the changed registers) |
 
 `build/` holds every result and is never committed. A stage is redone when
 the content of its inputs changes.
