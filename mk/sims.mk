@@ -133,3 +133,31 @@ bist-netlist: $(SIM_CELLS)
 	@grep -q '^BIST NETLIST PASS' $(SIMS_DIR)/bist_stuck/run.log \
 		|| $(call sim_fail,BIST NETLIST,the stuck bit in macro $(STUCK_INDEX) was not found and named)
 	@echo "BIST NETLIST PASS (good macros pass, and the stuck bit in macro $(STUCK_INDEX) is found and named)"
+
+# The restructure of bist_en in the injector against the RTL before it
+# (commit 16861f9): equal next states and outputs, and a copy with one wrong
+# BIST-time next state must fail.
+EQUIV_DIR = $(BUILD_DIR)/equiv
+EQUIV_UNITS = ifec_pkg injector phase_lock row_tracker cap_ring burst_window
+
+.PHONY: bist-late-equiv bist-late-equiv-broken
+bist-late-equiv:
+	@rm -rf $(EQUIV_DIR)/pass && mkdir -p $(EQUIV_DIR)/pass/old $(EQUIV_DIR)/pass/new
+	for unit in $(EQUIV_UNITS); do git show 16861f9:rtl/$$unit.sv > $(EQUIV_DIR)/pass/old/$$unit.sv; cp rtl/$$unit.sv $(EQUIV_DIR)/pass/new/; done
+	cd $(EQUIV_DIR)/pass && yosys -q -l equiv.log -s $(abspath tests/cases/bist_late_equiv.ys)
+	@echo "BIST LATE EQUIV PASS"
+
+bist-late-equiv-broken:
+	@rm -rf $(EQUIV_DIR)/broken && mkdir -p $(EQUIV_DIR)/broken/old $(EQUIV_DIR)/broken/new
+	for unit in $(EQUIV_UNITS); do git show 16861f9:rtl/$$unit.sv > $(EQUIV_DIR)/broken/old/$$unit.sv; cp rtl/$$unit.sv $(EQUIV_DIR)/broken/new/; done
+	sed -i 's/assign pending_bist = land | pending;/assign pending_bist = pending;/' $(EQUIV_DIR)/broken/new/row_tracker.sv
+	@grep -q 'assign pending_bist = pending;' $(EQUIV_DIR)/broken/new/row_tracker.sv
+	@if cd $(EQUIV_DIR)/broken && yosys -q -l equiv.log -s $(abspath tests/cases/bist_late_equiv.ys) > /dev/null 2>&1; then \
+	  echo "BIST LATE EQUIV BROKEN FAIL (the wrong next state passed)"; exit 1; \
+	fi
+	@grep -A12 "Executing EQUIV_STATUS" $(EQUIV_DIR)/broken/equiv.log | grep -E "unproven|pending|load_now" | head -12
+	@if grep -A40 "Executing EQUIV_STATUS" $(EQUIV_DIR)/broken/equiv.log | grep -q "pending"; then \
+	  echo "BIST LATE EQUIV BROKEN PASS (the wrong next state of pending fails)"; \
+	else \
+	  echo "BIST LATE EQUIV BROKEN FAIL (the proof failed elsewhere)"; exit 1; \
+	fi
