@@ -49,3 +49,7 @@ run_r11_functional,2026-12-24,307d96d,ECO functional stage,,,,,,,,"revision 1.1 
 run_1v0_rebuild,2026-12-24,3e560b9,signoff,3.3,0,7.3,0,0,14179,81075,"1.0 rebuilt by make final THREADS=12 (flow inputs of 073dc07); signoff run SIGNOFF PASS (29 passed, record 20 of 20): every recorded figure equal to run_073dc07"
 run_r11_9c6deca,2026-12-24,9c6deca,signoff,11.1,0,4.6,0,0,,,"first 1.1 build (route of every signal net): SIGNOFF FAIL on electrical (91 new-logic pins at 0.388 ns slew, limit 0.32) and record (no 1.1 row yet); frozen pass (1,283 added, 252 removed, 0 moved, 42,476 nets rerouted), goals pass"
 run_r11_7557323,2026-12-25,7557323,signoff,9.1,0,4.1,0,0,14282,82117,"release 1.1: make r11 at ec58e29, signoff run --record SIGNOFF PASS (29 passed, frozen and goals: 0 moved, 1,294 added, 252 removed); signoff run --release SIGNOFF PASS (30 passed); own checks pass; make r11-views with the abstract and pin list identical to 1.0"
+run_888d5d3_place,2026-12-25,888d5d3,placement,-36.6,,,,,,,"revision 1.2 first layout, bist_en timed: every failing endpoint (9) from bist_en, about 600 within 60 ps"
+run_888d5d3_cts,2026-12-25,888d5d3,clock tree,-78.9,-7315.5,,,,13953,,"after setup repair; every failing path from bist_en (injector cones, and -48.0 ps on the reg_clk mask crossing); stopped during global route"
+run_f9bf364_place,2026-12-25,f9bf364,placement,0.7,0,,,,13775,,"bist_en at the last level: worst path bist_en to bist_done (pin to pin), injector paths from bist_en +22.8 ps"
+run_f9bf364_cts,2026-12-25,f9bf364,clock tree,0.05,0,,,,14188,,"after setup repair (-95.7 ps after the tree); worst paths bist_en to bist_done (+0.1) and the cap ring masks"

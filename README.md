@@ -175,6 +175,10 @@ commit. Changes since freeze:
 | a0231e2 | cap ring entries held in a packed array | signoff `rtl`, run_dd7008b: 214 of 9,409 registers differed, all behind `u_injector.u_cap_ring.entry`, which synthesis had folded into a memory of two wide words and named apart from the RTL |
 | a0231e2 | BIST fail mask taken with the synchronized done as its enable | signoff `crossings`, run_dd7008b: `bist_status_mask` took `u_bist.fail_mask` with no enable that follows from a listed synchronizer |
 | 5f5b238 | BIST fail mask gated by `bist_en` on its way to the register file, as done and fail are | signoff `crossings`, run_35c3ce6: the same line after the change above. In func mode `bist_en` is held low, so the synchronized done is a constant and no longer qualifies the mask, which was still live. With the gate the mask is constant in func mode; a crossings run on the clock-tree database of the new netlist (`--only crossings`, out folder s4_xA) had no qualified failure |
+| 3b6b74f | revision 1.1's register changes (ID 0x1FEC0101, counter clear) taken into the main sources from `eco/register_file.patch` | revision 1.1, released as an ECO; the new layout starts from its RTL |
+| 670bbed | the injector's held codeword has no reset; the BIST fail mask clears at a run start and while `bist_en` is low, not on `rst_n`; the register file takes the fail bit as the OR of the mask | APPLY_CODEWORD read 0x00000 after an `rst_n` 4.6 to 21.2 ns after a completion; the bench cases `rst_n_after_transfer_completes` and `rst_n_after_bist_done` fail on the RTL before it (`runs/run_f9bf364.rst`) |
+| 888d5d3 | ID 0x1FEC0102 | revision 1.2, whose APPLY_CODEWORD and BIST_STATUS differ from 1.1 after an `rst_n` |
+| f9bf364 | `bist_en` acts only at the last level before each register of the injector; the register file takes BIST done and the mask from the controller's registers, with the 5f5b238 gate removed | `bist_en` timed from its pin: -78.9 ps after the clock tree of the first layout (commit 888d5d3), every failing path from `bist_en`; proven equal to the RTL before it (`make bist-late-equiv`) |
 
 ## Layout of the repository
 
@@ -229,52 +233,57 @@ the content of its inputs changes.
 
 ## Status
 
-Closed: specification, interface, integration notes and design review;
-reference model; RTL of every unit (frozen, with the three changes listed
-above); the bench with twelve runs, passing against the model on RTL and on
-the final netlist, with coverage and mutants; constraints for the four
-modes, whose audits pass; the frozen floorplan and pin table, power grid,
-scan swap, placement, clock trees with the leaf clock muxes, 16 scan chains
-in four shift groups with every port register in its fixed group, hold
-repair in every mode, routing, the timing ECO on the routed database and
-GDS, with setup, hold, removal, slew and static IR met in `run_073dc07`; the
-hand-off views of `make views`; the crossing list, every entry of which the
-check finds in the netlist; the project's reports and netlist simulations.
+Closed for every release: specification, interface, integration notes and
+design review; reference model; the bench with twelve runs, with coverage
+and mutants; constraints for the four modes; the frozen floorplan and pin
+table, power grid, scan swap, placement, clock trees with the leaf clock
+muxes, 16 scan chains in four shift groups, hold repair in every mode,
+routing, the timing ECO on the routed database and GDS, signed off in
+`run_073dc07` (1.0) and `run_r11_7557323` (1.1); the hand-off views; the
+project's reports and netlist simulations.
 
-Open: nothing in `signoff/pending` for either release. For 1.1, closed:
-the ECO stages (`make r11`), `signoff run --record` with `SIGNOFF PASS`,
-every own check of `make r11-signoff` (run beside the sign-off run with
-the same targets and variables, `THREADS=2`), the hand-off views with the
-abstract and pin list identical to 1.0 (`make r11-views`,
-`make r11-views-compare`, `make r11-views-compare-broken`), the 1.0 bench
-on the 1.1 netlist (`make r11-bench-1v0`), and the 1.0 sign-off on the
-rebuilt 1.0 database (`run_1v0_rebuild`, `SIGNOFF PASS`). `signoff run
-signoff/albiorix_ifec-r11.toml --release -j 7` (out folder
-`build/signoff/albiorix_ifec-r11-release`) on the same database gave
-`SIGNOFF PASS` with the release bars (30 passed, record 20 of 20). It ran
-beside the `--record` run, which ended first, so its record check read the
-row that run had just written.
-Not finished for 1.1: `make signoff` from a clean clone. Commit f27df54
-(the ECO stages pinned at 14 threads, and `make signoff` split so that
-`make -j2` runs the 1.0 sign-off beside the ECO's build) was cloned into an
-empty folder and `make -j2 signoff THREADS=12 SIGNOFF_CORES=3
-R11_SIGNOFF_CORES=11 SIGNOFF_FLAGS=--release` started from synthesis. The
-whole command takes longer than one working session here (the 1.0 flow
-alone took 4 hours 52 minutes). Its 1.0 final DEF, netlist and LEF came out equal
-byte for byte to the rebuild behind `run_1v0_rebuild`, and its GDS differs
-only in the header dates. The ECO's thread pin of f27df54 did not hold
-(`flow/setup.tcl` reads `THREADS` from the environment); commit 46ba7c6
-mends it and the command runs again in the same folder, keeping the 1.0
-flow. Its sign-off verdicts had not been
-read when this was written (`runs/r11_eco.rst`, Clean make signoff), so
-both releases keep the runs named above.
+Revision 1.2, closed: the RTL changes listed under RTL freeze; the two bench
+cases, each failing on the RTL before the mend and passing after it; the
+restructure of `bist_en`, proven equal to the RTL before it (`make
+bist-late-equiv`, and `make bist-late-equiv-broken` fails as it should);
+bench, coverage and mutants on the revision 1.2 RTL (`make mutants`: bench
+16 of 16 items, coverage 3 of 3, mutants 2 of 2, with the survivors 7, 14,
+99 and 100 as before); the constraints that time `bist_en`; the documents
+(`doc/specification.rst` and `doc/interface.rst` give the outcomes of an
+`rst_n` just after a completion or after `bist_done`, `test_mode` changing
+only with every clock held low, and the points that the interface had left
+open).
 
-Open items of 1.1, each written down:
+Revision 1.2, open:
+
+- The layout run `run_f9bf364` (`make final THREADS=14` at commit f9bf364)
+  had not finished when this was written, so revision 1.2 has no sign-off
+  run, no own checks on its final database and no hand-off views. Its
+  figures so far are in `runs/run_f9bf364.rst`.
+- The `bist_en` to `bist_done` and `bist_fail` paths run from pin to pin
+  through one AND gate and two port buffers, with 0.4 of the period outside
+  at each end, which leaves 158 ps inside at SS. At placement they had
+  +0.7 and +1.9 ps.
+- The ID register was not asked for by any change of this revision. It reads
+  0x1FEC0102 so that software can tell 1.2 from 1.1, whose APPLY_CODEWORD
+  and BIST_STATUS differ after an `rst_n`.
+- Run `test=bist` still ends with 200 cycles of `test_mode` in full-rate
+  traffic, which the interface no longer allows. It checks the model's
+  word rule beyond the interface and is the only test of the macro write
+  hold-off with `clk` running (design review, T1).
+
+Release 1.1: nothing is in `signoff/pending`. `signoff run --record` and
+`signoff run --release` with its own configuration gave `SIGNOFF PASS` on
+`run_r11_7557323`, every own check of `make r11-signoff` passed, and its
+views kept the 1.0 abstract and pin list byte for byte. A `make signoff` of
+1.1 from a clean clone was started twice and not finished, because the whole
+command takes longer than a working session here (`runs/r11_eco.rst`, Clean
+make signoff). Release 1.1 carries the two faults that revision 1.2 mends.
+Its open items, each written down:
 
 - The handed-off SDC moved: the ECO routed every signal net again, and the
   block's clock latency in the four mode files reads up to 2.0 ps more than
-  in 1.0 (func `clk` 261.7 against 259.7 ps). A top level that keeps the
-  1.0 SDC is that far off (`doc/integration.rst`, Revision 1.1 views).
+  in 1.0 (func `clk` 261.7 against 259.7 ps).
 - Routing the touched nets alone, with the others on their 1.0 wires, stood
   at 2,365,854 violations at 90% of the router's first iteration, so the
   route stage clears every signal wire; 42,354 nets count as rerouted. A
@@ -316,7 +325,7 @@ Known weaknesses, each written down and none judged by `signoff`:
   were not repeated on it.
 - Four of the drawn mutants survive. For each, the reason below comes from
   reading the mutated RTL, with the runs repeated on the mutant; none was
-  proved formally. The bench now catches mutants 13 (a `test_mode` stretch in
+  proved formally. The bench catches mutants 13 (a `test_mode` stretch in
   traffic, run `test=bist`) and 102 (the copy edge of SNAPSHOT, run
   `test=lane`), which survived run_194d9e9.
 
@@ -324,5 +333,5 @@ Known weaknesses, each written down and none judged by `signoff`:
 | --- | --- | --- |
 | 7 | cap ring refill index, bit 0 of the held landing index stuck at 1 | it also refills ring slot 3 at a landing whose target codeword N is 0 mod 32; that slot belongs to codeword N + 3, which no row uses then, and row 0 refills it on entering codeword N + 1, before any row reaches N + 3 |
 | 14 | decoder 0 candidate compare, one key bit inverted (candidates 6 and 7) | the two candidates differ in one flip, so both are valid only with the same flips; pattern 7 can then carry a higher key than pattern 6, but pattern 4 gives the same flips with the lower key and wins the next compare either way; an invalid key loses whatever the inverted bit is |
-| 100 | phase lock, bit 3 of the row 1 against row 2 codeword count stuck at 0 | the rows are at most 128 beats apart, so the count stays between -1 and 5 and bit 3 is never set; only the replays after test mode set the rows further apart, where the specification leaves the injector undefined |
+| 100 | phase lock, bit 3 of the row 1 against row 2 codeword count stuck at 0 | the rows are at most 128 beats apart, so the count stays between -1 and 5 and bit 3 is never set; only replays after test mode with `clk` running could set the rows further apart, and the interface does not allow that |
 | 99 | macro read enable always on during BIST (row 0, column 0) | outside BIST it is on either way, and during BIST only the checker reads the data, in the cycle after each read it requests |
