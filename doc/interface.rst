@@ -354,8 +354,9 @@ SNAPSHOT (see Requests that meet). STATUS bits 1 and 2 pass through
 two-stage synchronizers and lag the clk domain by up to three ``reg_clk``
 cycles. BIST_STATUS is taken at the ``reg_clk`` edge after the one at which
 the synchronizer of ``bist_done`` rises, so it lags ``bist_done`` by up to four
-``reg_clk`` cycles. It is cleared in the same way when ``bist_done`` falls,
-which lowering ``bist_en`` or asserting ``rst_n`` causes.
+``reg_clk`` cycles. It is cleared in the same way after BIST done clears,
+at the first ``clk`` edge after ``bist_en`` falls or when ``rst_n`` is
+asserted.
 
 The register port learns of a clk-domain reset through the synchronizer of
 STATUS bit 2. The reset is seen at the ``reg_clk`` edge at which that

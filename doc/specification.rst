@@ -617,10 +617,13 @@ BIST_STATUS register shows. The mask is cleared when a run starts, at the
 first ``clk`` edge after ``rst_n`` and ``bist_en`` are both high, and while
 ``bist_en`` is low. ``rst_n`` does not clear it, so a register port that takes
 the mask as ``rst_n`` falls after ``bist_done`` still gets the failing macros.
-Done and the mask reach the register file gated by ``bist_en``, so that
-outside BIST neither is a live crossing into ``reg_clk``. During BIST the
-register file takes the mask in the cycle in which its synchronized done first
-reads high, and its fail bit is the OR of the mask.
+The register file takes done and the mask from the controller's own
+registers, which clear at the first ``clk`` edge after ``bist_en`` falls, so
+no path runs from the ``bist_en`` pin into ``reg_clk``. It takes the mask in
+the cycle in which its synchronized done first reads high, and its fail bit
+is the OR of the mask. ``bist_en`` is a ``clk`` input, timed from its pin
+like the data inputs, and acts only at the last level of logic before each
+register that it resets, holds or selects.
 
 Floorplan
 ---------
