@@ -81,6 +81,23 @@ power and IR are estimates), DRC on 56 of 280 windows with 17 stock rules
 not judged, LVS traced without a kit deck, four surviving mutants, 17
 equivalence points on random cycles, and a func setup margin of +3.3 ps.
 
+## Targets and results, revision 1.2
+
+Revision 1.2 has no sign-off figures yet. The figures below come from `make
+mutants SIGNOFF_CORES=6` on the RTL of commit f9bf364 and from the stage logs
+of the layout run `run_f9bf364` (placement estimates, not extracted).
+
+| Target | Specification | Measured so far | Source |
+| --- | --- | --- | --- |
+| bench against the model | every run passes | 12 of 12 runs on RTL, with the cases `rst_n_after_transfer_completes` and `rst_n_after_bist_done` | signoff bench |
+| latency, throughput | at most 404 cycles, 2 codewords per cycle | 398, 2.0 | signoff bench |
+| coverage | 90% lines and branches | pass (3 of 3 items) | signoff coverage |
+| mutants | 26 of 30, 14 of 20 control | pass; survivors 7, 14, 99 and 100 as in 1.0 | signoff mutants |
+| restructure of `bist_en` | same function | proven (1,870 of 1,870 cells) | make bist-late-equiv |
+| func setup at SS | at least 0 | +0.7 ps at placement, +0.05 ps after the clock tree's setup repair (bist_en to bist_done) | stage logs |
+| hold, every mode | at least 0 | +4.8 ps or more after the hold sessions (estimate) | stage logs |
+| spare cells | about 1% of cell area | 993 cells in 75 groups, 97.3 um2, 0.87% of the cells before them | spare stage log |
+
 ## Targets and results, release 1.1
 
 Every 1.1 figure is from `run_r11_7557323`: `signoff run
