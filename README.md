@@ -235,6 +235,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make shift-group-table` | rewrites `doc/shift_groups.csv`, the port shift-group table, from `constraints/shift_groups.tcl` |
 | `make check-scan` | on the first clock-tree database: 16 chains, four groups, chain *c* in group *c* / 4, every port register in its rule's group (part of `make ci`) |
 | `make signoff` | everything above, the whole `signoff` run (`SIGNOFF_FLAGS=--record` or `--release` passed on), the reports, netlist simulations and scan checks, then `make views`; a miss fails unless `signoff/pending` lists it. `make signoff THREADS=14 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` is the command of revision 1.2 (the layout stages at 14 threads) |
+| `make bist-late-equiv bist-late-equiv-broken` | the injector and its children proved equal to the RTL of commit 16861f9, from before `bist_en` moved to the last level (Yosys `equiv_make`, `equiv_simple`, `equiv_induct`), and the same proof on a copy with one wrong BIST-time next state, which it must fail |
 | `make check-scan-final check-scan-final-broken` | on the final database: every scan flop but the spares in exactly one chain and every spare flop outside the chains, and the same check on a copy with one spare flop stitched into a chain, which it must fail |
 | `make views RUN=<run>` | the hand-off views in `build/albiorix_ifec/handoff/` with their manifest: GDS, LEF abstract, netlists, SPEF, func timing models at SS, TT and FF with their check, the SDC of each mode, workload power by group, pin table, shift groups and IR maps (`doc/integration.rst`) |
 | `make gds` | the final stage's GDS |
