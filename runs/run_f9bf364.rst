@@ -143,3 +143,13 @@ figures, func setup at SS on placement estimates:
    * - clock tree, after setup repair
      - -78.9 ps, TNS -7,315.5 ps
      - +0.05 ps, TNS 0
+   * - hold sessions (func, bist, shift, capture)
+     - not reached
+     - hold +4.8 ps at worst after repair, setup +0.05 ps
+   * - spare stage
+     - 993 cells in 75 groups (0.90%)
+     - 993 cells in 75 groups, 97.3 um2, 0.87% of the cells before them
+   * - global route, before and after repair
+     - not reached
+     - -37.3 ps (TNS -6,654.4 ps), then +15.0 ps setup and +5.0 ps hold;
+       no overflow, 29.3% of the routing resource used, 695,483 um

@@ -53,3 +53,5 @@ run_888d5d3_place,2026-12-25,888d5d3,placement,-36.6,,,,,,,"revision 1.2 first l
 run_888d5d3_cts,2026-12-25,888d5d3,clock tree,-78.9,-7315.5,,,,13953,,"after setup repair; every failing path from bist_en (injector cones, and -48.0 ps on the reg_clk mask crossing); stopped during global route"
 run_f9bf364_place,2026-12-25,f9bf364,placement,0.7,0,,,,13775,,"bist_en at the last level: worst path bist_en to bist_done (pin to pin), injector paths from bist_en +22.8 ps"
 run_f9bf364_cts,2026-12-25,f9bf364,clock tree,0.05,0,,,,14188,,"after setup repair (-95.7 ps after the tree); worst paths bist_en to bist_done (+0.1) and the cap ring masks"
+run_f9bf364_hold,2026-12-25,f9bf364,hold,0.05,0,4.8,,,,,"hold sessions in func, bist, shift and capture, then 993 spare cells in 75 groups (0.87% of cell area)"
+run_f9bf364_grt,2026-12-25,f9bf364,global route,15.0,0,5.0,0,,,,"-37.3 ps before repair; 29.3% usage, 695,483 um"
