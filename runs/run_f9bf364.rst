@@ -153,3 +153,13 @@ figures, func setup at SS on placement estimates:
      - not reached
      - -37.3 ps (TNS -6,654.4 ps), then +15.0 ps setup and +5.0 ps hold;
        no overflow, 29.3% of the routing resource used, 695,483 um
+   * - detailed route
+     - not reached
+     - 0 violations after 24,607 / 4,376 / 3,246 / 121 / 3 / 0 in the
+       router's iterations, 548,469 um, at 20:32 UTC
+   * - timing ECO on extracted parasitics (func, capture, shift, bist)
+     - not reached
+     - func setup +8.7 ps before and +10.2 ps after, hold -0.4 to +8.0 ps
+       (2 hold buffers; 914 cells new or changed); capture hold -10.0 to
+       +8.0 ps (34 buffers); shift hold +4.1 to +8.2 ps (12 buffers); bist
+       nothing to repair

@@ -55,3 +55,5 @@ run_f9bf364_place,2026-12-25,f9bf364,placement,0.7,0,,,,13775,,"bist_en at the l
 run_f9bf364_cts,2026-12-25,f9bf364,clock tree,0.05,0,,,,14188,,"after setup repair (-95.7 ps after the tree); worst paths bist_en to bist_done (+0.1) and the cap ring masks"
 run_f9bf364_hold,2026-12-25,f9bf364,hold,0.05,0,4.8,,,,,"hold sessions in func, bist, shift and capture, then 993 spare cells in 75 groups (0.87% of cell area)"
 run_f9bf364_grt,2026-12-25,f9bf364,global route,15.0,0,5.0,0,,,,"-37.3 ps before repair; 29.3% usage, 695,483 um"
+run_f9bf364_route,2026-12-25,f9bf364,detailed route,8.7,0,-0.4,0,0,,,"0 violations, 548,469 um; figures from the ECO's first session on extracted parasitics"
+run_f9bf364_eco,2026-12-25,f9bf364,timing ECO,10.2,0,8.0,0,,,,"48 hold buffers (2 func, 34 capture, 12 shift), 914 cells new or changed in func; reroute running"
