@@ -163,3 +163,62 @@ figures, func setup at SS on placement estimates:
        (2 hold buffers; 914 cells new or changed); capture hold -10.0 to
        +8.0 ps (34 buffers); shift hold +4.1 to +8.2 ps (12 buffers); bist
        nothing to repair
+   * - timing ECO route, final database and GDS
+     - not reached
+     - 0 violations after 24,926 / 4,224 / 3,195 / 88 / 0, final GDS at
+       21:26 UTC (2 hours 40 minutes from synthesis)
+
+Sign-off
+--------
+
+``signoff run signoff/albiorix_ifec.toml --record -j 14`` on the final
+database, 21:26 to 22:02 UTC::
+
+    PASS  slack        87 of 87 items passed, 677 s
+    PASS  crossings    11 of 11 items passed, 218 s
+    PASS  routing      6 of 6 items passed, 2161 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... synth_cells=72962 cell_area_um2=11363 wire_length_um=5.4968e+05
+      power_mw=63.063 setup_slack_ns=0.005535 hold_slack_ns=0.006187
+      timed_endpoints=69557 exceptions=17 excepted_endpoints=756
+    SIGNOFF PASS albiorix_ifec: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+Worst slack per mode and corner, from the sign-off timing reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - setup SS / TT / FF
+     - hold SS / TT / FF
+   * - func and bist
+     - +5.5 / +68.5 / +86.9 ps
+     - +18.4 / +12.6 / +6.2 ps
+   * - shift
+     - +2.079 / +2.155 / +2.199 ns
+     - +23.5 / +12.6 / +7.8 ps
+   * - capture
+     - +1.469 / +1.702 / +1.815 ns
+     - +15.3 / +8.1 / +6.2 ps
+
+The worst setup path at SS runs from ``u_injector.g_row[2].u_row.codeword[2]``
+to the cap ring's mask registers, as in 1.0. At TT and FF the worst are
+``bist_en`` to ``bist_fail`` and ``bist_done``, pin to pin, whose inside
+share (158 ps at SS) does not grow with the corner's speed as a register
+path's does. The record row replaces the 1.0 figures in
+``runs/signoff.csv``: 17 exceptions against 19, since the two case analyses
+of ``bist_en`` are gone.
+
+The own checks of ``make signoff`` ran beside the sign-off run on the same
+database (``THREADS=2``), each with its ``make`` target, and every one
+passed: utilization 61.51%, SLVT 8.16%, hold buffers 5.27% of cell area,
+shift-group share 29.3%, clock insertion 334.8 ps mean with 56.8 ps of skew,
+shift IR 0.68% and 0.63%, scan flush of 16 chains and 9,350 flops and its
+broken case, four-state reset and its broken case, BIST on the netlist, and
+the final scan check with 18 spare flops outside every chain and its broken
+case.
+
+Not finished when this record was written: the hand-off views (``make views
+RUN=run_f9bf364``) and ``signoff run --release``, both started at 22:03 UTC.
+The run was not repeated from a clean clone.

@@ -10,12 +10,12 @@ inner-code bit errors. It is one flat ASAP7 block with twelve
 `fakeregfile_128x64` two-port macros, taken from SystemVerilog RTL to layout
 with ORFS synthesis and the project's own Tcl stages.
 
-![Layout of run_073dc07](doc/layout.png)
+![Layout of run_f9bf364](doc/layout.png)
 
-The picture shows the release run `run_073dc07` after the ECO: placed cells
-coloured by unit, the twelve macros, the M8 and M9 straps (cross-hatched)
-and the signal pins on the west, east and south edges (`make
-layout-picture`).
+The picture shows the revision 1.2 run `run_f9bf364`: placed cells coloured
+by unit, the twelve macros, the M8 and M9 straps (cross-hatched) and the
+signal pins on the west, east and south edges (`make layout-picture
+RECORD_RUN=run_f9bf364`).
 
 **Revision 1.2** is laid out anew from its RTL (`make final`) with the
 frozen floorplan, pin table and power grid of release 1.0, and carries the
@@ -30,9 +30,16 @@ mode, so no path from it was timed; it is now timed from its pin as a `clk`
 input in func and bist, against the test pins' outside share (0.4 of the
 period) and a 0 ps minimum, and its logic was restructured so that it acts
 only at the last level before each register. `test_mode` is specified to
-change only with every clock held low. Its ID reads 0x1FEC0102. Revision 1.2
-is **not signed off**: its layout run `run_f9bf364` was started at commit
-f9bf364 and had not finished when this was written (Status).
+change only with every clock held low. Its ID reads 0x1FEC0102. `make final THREADS=14` built it at commit
+f9bf364 (run `run_f9bf364`), and `signoff run --record` on its database gave
+**`SIGNOFF PASS`** in all four modes at SS, TT and FF (28 passed: slack,
+crossings, equivalence, RTL, routing, DRC, LVS, IR and goals among them;
+antenna, frozen, rebuilt, levels, faults and record not applicable), with
+func setup +5.5 ps at SS and hold +6.2 ps at FF; every own check of `make
+signoff` passed on the same database. Its hand-off views (`make views
+RUN=run_f9bf364`) and the `signoff run --release` on it were started at
+22:03 UTC and had not finished when this was written, so revision 1.2 is
+not yet released (Status).
 
 **Release 1.1**, the current release, is revision 1.1 of commit 7557323,
 run `run_r11_7557323`, made from release 1.0 (commit 073dc07, run
@@ -83,20 +90,38 @@ equivalence points on random cycles, and a func setup margin of +3.3 ps.
 
 ## Targets and results, revision 1.2
 
-Revision 1.2 has no sign-off figures yet. The figures below come from `make
-mutants SIGNOFF_CORES=6` on the RTL of commit f9bf364 and from the stage logs
-of the layout run `run_f9bf364` (placement estimates, not extracted).
+Every figure is from `run_f9bf364`: `signoff run signoff/albiorix_ifec.toml
+--record -j 14` at commit f9bf364 on `build/albiorix_ifec/final.odb`, and the
+own checks of `make signoff` on the same database (`THREADS=2`, beside the
+sign-off run). Macro-path timing, power and IR rest on the macros'
+typical-only views and are estimates. The 1.1 figure beside each is from
+`run_r11_7557323`.
 
-| Target | Specification | Measured so far | Source |
-| --- | --- | --- | --- |
-| bench against the model | every run passes | 12 of 12 runs on RTL, with the cases `rst_n_after_transfer_completes` and `rst_n_after_bist_done` | signoff bench |
-| latency, throughput | at most 404 cycles, 2 codewords per cycle | 398, 2.0 | signoff bench |
-| coverage | 90% lines and branches | pass (3 of 3 items) | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | pass; survivors 7, 14, 99 and 100 as in 1.0 | signoff mutants |
-| restructure of `bist_en` | same function | proven (1,870 of 1,870 cells) | make bist-late-equiv |
-| func setup at SS | at least 0 | +0.7 ps at placement, +0.05 ps after the clock tree's setup repair (bist_en to bist_done) | stage logs |
-| hold, every mode | at least 0 | +4.8 ps or more after the hold sessions (estimate) | stage logs |
-| spare cells | about 1% of cell area | 993 cells in 75 groups, 97.3 um2, 0.87% of the cells before them | spare stage log |
+| Target | Specification | 1.2 (run_f9bf364) | 1.1 (run_r11_7557323) | Source |
+| --- | --- | --- | --- | --- |
+| bench against the model | every run passes | 12 of 12 on RTL and on the synthesized and final netlists, with the cases `rst_n_after_transfer_completes` and `rst_n_after_bist_done` | 12 of 12 | signoff bench, gatesim |
+| latency, throughput | at most 404 cycles, 2 codewords per cycle | 398, 2.0 | 398, 2.0 | signoff bench |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | pass, pass (survivors 7, 14, 99 and 100) | 99.8%, 99.4%; 28 of 30, 18 of 20 | signoff coverage, mutants |
+| restructure of `bist_en` | same function | proven, 1,870 of 1,870 cells | - | make bist-late-equiv |
+| func setup, SS / TT / FF (ps) | at least 0 | +5.5 / +68.5 / +86.9; bist the same | +9.1 / +187.1 / +276.0 | signoff slack |
+| worst paths | - | SS: `u_injector.g_row[2].u_row.codeword[2]` to the cap ring masks; TT and FF: `bist_en` to `bist_fail` and `bist_done`, pin to pin | `u_injector.fill[3]` to a row generator | sign-off timing reports |
+| shift and capture setup at SS | 4 ns | +2.079 ns, +1.469 ns | +2.090, +1.457 ns | signoff slack |
+| hold, SS / TT / FF (ps) | at least 0 | func and bist +18.4 / +12.6 / +6.2; shift +23.5 / +12.6 / +7.8; capture +15.3 / +8.1 / +6.2 | func +20.5 / +12.8 / +7.0; capture +11.9 / +4.1 / +4.8 | signoff slack |
+| static IR, func | 2.4% | 1.59% VDD, 1.55% VSS | 1.37%, 1.62% | signoff ir |
+| static IR, shift | 3% per rail | 0.68% VDD, 0.63% VSS | 0.57%, 0.61% | make report-ir-shift |
+| power at the workload | about 53 mW planned | 63.06 mW at TT | 61.75 mW | signoff power |
+| cells, area | - | 72,962 synthesized, 11,362.7 um2 of cells | 10,910.8 um2 | signoff size, placement |
+| routing | no violation | 0 violations, 549,676 um | 0, 521,122 um | signoff routing |
+| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass | signoff drc, lvs |
+| utilization | 50 to 54% band at floorplan | 61.51% routed | 59.64% | make report-utilization |
+| SLVT share | at most 28% | 8.16% | 8.84% | make report-slvt |
+| hold buffers | under 8% of cell area | 5.27% (599.4 um2) | 3.99% | make report-hold-buffers |
+| shift-group share | at most 35% per 48 um tile | 29.3% (tile 2,1), 0 of 296 port and reset registers off their group | 31.2% | make report-shift-groups |
+| clock tree | skew reported | clk insertion 334.8 ps mean, skew 56.8 ps at SS | 305.6 ps, 65.9 ps | make report-clock-skew |
+| spare cells | about 1% of cell area | 993 cells in 75 groups, 97.3 um2 (0.87%) | 993, 0.90% | spare stage log |
+| scan | every chain shifts; spares outside the chains | 16 chains, 9,350 flops, pass; 18 spare flops outside every chain, and the check fails on a copy with one stitched in | pass | make scan-flush, check-scan-final |
+| four-state reset, BIST on the netlist | pass | pass, pass (a stuck bit in macro 7 is found) | pass, pass | make four-state-reset, bist-netlist |
+| hand-off views | built and checked | not finished when this was written | pass | make views |
 
 ## Targets and results, release 1.1
 
@@ -263,25 +288,29 @@ project's reports and netlist simulations.
 Revision 1.2, closed: the RTL changes listed under RTL freeze; the two bench
 cases, each failing on the RTL before the mend and passing after it; the
 restructure of `bist_en`, proven equal to the RTL before it (`make
-bist-late-equiv`, and `make bist-late-equiv-broken` fails as it should);
-bench, coverage and mutants on the revision 1.2 RTL (`make mutants`: bench
-16 of 16 items, coverage 3 of 3, mutants 2 of 2, with the survivors 7, 14,
-99 and 100 as before); the constraints that time `bist_en`; the documents
-(`doc/specification.rst` and `doc/interface.rst` give the outcomes of an
-`rst_n` just after a completion or after `bist_done`, `test_mode` changing
-only with every clock held low, and the points that the interface had left
-open).
+bist-late-equiv`, and `make bist-late-equiv-broken` fails as it should); the
+constraints that time `bist_en`; the documents (the outcomes of an `rst_n`
+just after a completion or after `bist_done`, `test_mode` changing only
+with every clock held low, and the points that the interface had left
+open); the layout run `run_f9bf364` with `signoff run --record` giving
+`SIGNOFF PASS`, and every own check of `make signoff` on its database.
+Nothing is in `signoff/pending`.
 
 Revision 1.2, open:
 
-- The layout run `run_f9bf364` (`make final THREADS=14` at commit f9bf364)
-  had not finished when this was written, so revision 1.2 has no sign-off
-  run, no own checks on its final database and no hand-off views. Its
-  figures so far are in `runs/run_f9bf364.rst`.
-- The `bist_en` to `bist_done` and `bist_fail` paths run from pin to pin
-  through one AND gate and two port buffers, with 0.4 of the period outside
-  at each end, which leaves 158 ps inside at SS. At placement they had
-  +0.7 and +1.9 ps.
+- The hand-off views of `run_f9bf364` (`make views RUN=run_f9bf364`) and
+  `signoff run --release` on it were started at 22:03 UTC and had not
+  finished when this was written, so 1.2 is signed off but not released,
+  and `make signoff` has not run in one piece from a clean clone. The own
+  checks ran beside the sign-off run, with the targets of `make signoff`.
+- Func setup at SS has +5.5 ps of margin, on the cap ring's mask registers
+  as in 1.0. The `bist_en` to `bist_done` and `bist_fail` paths run from pin
+  to pin through one AND gate and two port buffers, with 0.4 of the period
+  outside at each end, so 158 ps are left inside at SS; they are the worst
+  paths at TT (+68.5 ps) and FF (+86.9 ps), and within the +5.5 ps worst at
+  SS.
+- Hold buffers rose from 3.99% to 5.27% of cell area, since `bist_en` now
+  has a 0 ps minimum input delay to about 1,500 registers.
 - The ID register was not asked for by any change of this revision. It reads
   0x1FEC0102 so that software can tell 1.2 from 1.1, whose APPLY_CODEWORD
   and BIST_STATUS differ after an `rst_n`.
@@ -289,6 +318,9 @@ Revision 1.2, open:
   traffic, which the interface no longer allows. It checks the model's
   word rule beyond the interface and is the only test of the macro write
   hold-off with `clk` running (design review, T1).
+- The first case of the bench times `rst_n` from the model's completion
+  edge, which is one `clk` edge ahead of the RTL's acknowledge, so measured
+  from the acknowledge its steps cover -0.84 to +39.16 ns.
 
 Release 1.1: nothing is in `signoff/pending`. `signoff run --record` and
 `signoff run --release` with its own configuration gave `SIGNOFF PASS` on
