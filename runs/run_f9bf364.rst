@@ -219,6 +219,11 @@ broken case, four-state reset and its broken case, BIST on the netlist, and
 the final scan check with 18 spare flops outside every chain and its broken
 case.
 
-Not finished when this record was written: the hand-off views (``make views
-RUN=run_f9bf364``) and ``signoff run --release``, both started at 22:03 UTC.
-The run was not repeated from a clean clone.
+``make views THREADS=8 RUN=run_f9bf364 IR_RUN=run_f9bf364`` built the
+hand-off views from 22:03 to 22:20 UTC: 28 files in the manifest, and the
+func timing models at SS, TT and FF within budget and within 3 ps of the
+block's own timing on all 1,360 ports. The SDC gives the block's clock
+latency as 288.9 ps for ``clk`` and 322.3 ps for ``reg_clk`` in func.
+
+Not finished when this record was written: ``signoff run --release``,
+started at 22:03 UTC. The run was not repeated from a clean clone.

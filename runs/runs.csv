@@ -57,4 +57,4 @@ run_f9bf364_hold,2026-12-25,f9bf364,hold,0.05,0,4.8,,,,,"hold sessions in func, 
 run_f9bf364_grt,2026-12-25,f9bf364,global route,15.0,0,5.0,0,,,,"-37.3 ps before repair; 29.3% usage, 695,483 um"
 run_f9bf364_route,2026-12-25,f9bf364,detailed route,8.7,0,-0.4,0,0,,,"0 violations, 548,469 um; figures from the ECO's first session on extracted parasitics"
 run_f9bf364_eco,2026-12-25,f9bf364,timing ECO,10.2,0,8.0,0,,,,"48 hold buffers (2 func, 34 capture, 12 shift), 914 cells new or changed in func; reroute running"
-run_f9bf364,2026-12-25,f9bf364,signoff,5.5,0,6.2,0,0,14734,86720,"revision 1.2: make final THREADS=14 at f9bf364; signoff run --record SIGNOFF PASS (28 passed); own checks pass; views and --release not finished at the time of the record"
+run_f9bf364,2026-12-25,f9bf364,signoff,5.5,0,6.2,0,0,14734,86720,"revision 1.2: make final THREADS=14 at f9bf364; signoff run --record SIGNOFF PASS (28 passed); own checks pass; make views pass (28 files); --release not finished at the time of the record"

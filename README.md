@@ -36,10 +36,12 @@ f9bf364 (run `run_f9bf364`), and `signoff run --record` on its database gave
 crossings, equivalence, RTL, routing, DRC, LVS, IR and goals among them;
 antenna, frozen, rebuilt, levels, faults and record not applicable), with
 func setup +5.5 ps at SS and hold +6.2 ps at FF; every own check of `make
-signoff` passed on the same database. Its hand-off views (`make views
-RUN=run_f9bf364`) and the `signoff run --release` on it were started at
-22:03 UTC and had not finished when this was written, so revision 1.2 is
-not yet released (Status).
+signoff` passed on the same database. `make views RUN=run_f9bf364` built
+its hand-off views (28 files in the manifest; the timing models at SS, TT
+and FF pass their model check on all 1,360 ports). `signoff run --release`
+on the same database was still running when this was written, so revision
+1.2 is signed off but not yet released, and release 1.1 stays the current
+release until that run passes (Status).
 
 **Release 1.1**, the current release, is revision 1.1 of commit 7557323,
 run `run_r11_7557323`, made from release 1.0 (commit 073dc07, run
@@ -121,7 +123,7 @@ typical-only views and are estimates. The 1.1 figure beside each is from
 | spare cells | about 1% of cell area | 993 cells in 75 groups, 97.3 um2 (0.87%) | 993, 0.90% | spare stage log |
 | scan | every chain shifts; spares outside the chains | 16 chains, 9,350 flops, pass; 18 spare flops outside every chain, and the check fails on a copy with one stitched in | pass | make scan-flush, check-scan-final |
 | four-state reset, BIST on the netlist | pass | pass, pass (a stuck bit in macro 7 is found) | pass, pass | make four-state-reset, bist-netlist |
-| hand-off views | built and checked | not finished when this was written | pass | make views |
+| hand-off views | built and checked | 28 files; timing models at SS, TT and FF within budget and within 3 ps on 1,360 ports; SDC clock latency func `clk` 288.9 ps, `reg_clk` 322.3 ps | pass | make views |
 
 ## Targets and results, release 1.1
 
@@ -293,16 +295,17 @@ constraints that time `bist_en`; the documents (the outcomes of an `rst_n`
 just after a completion or after `bist_done`, `test_mode` changing only
 with every clock held low, and the points that the interface had left
 open); the layout run `run_f9bf364` with `signoff run --record` giving
-`SIGNOFF PASS`, and every own check of `make signoff` on its database.
+`SIGNOFF PASS`, every own check of `make signoff` on its database, and its
+hand-off views.
 Nothing is in `signoff/pending`.
 
 Revision 1.2, open:
 
-- The hand-off views of `run_f9bf364` (`make views RUN=run_f9bf364`) and
-  `signoff run --release` on it were started at 22:03 UTC and had not
-  finished when this was written, so 1.2 is signed off but not released,
-  and `make signoff` has not run in one piece from a clean clone. The own
-  checks ran beside the sign-off run, with the targets of `make signoff`.
+- `signoff run --release` on `run_f9bf364` was started at 22:03 UTC and
+  had not finished when this was written, so 1.2 is signed off but not
+  released. `make signoff` has not run in one piece from a clean clone: the
+  own checks ran beside the sign-off run and the views after it, each with
+  its `make` target on the same database.
 - Func setup at SS has +5.5 ps of margin, on the cap ring's mask registers
   as in 1.0. The `bist_en` to `bist_done` and `bist_fail` paths run from pin
   to pin through one AND gate and two port buffers, with 0.4 of the period
